@@ -18,6 +18,17 @@ workload = "test=virus"
 from_ns = "virus_start_ns"
 to_ns = "virus_end_ns"
 
+# Supply taps from the chip's TopMetal2 straps: three per rail on each long
+# edge, at the centres of the frozen outline's TopMetal1 tap pins
+sources.VDD = [
+    ["TopMetal1", 563.52, 5.00], ["TopMetal1", 1702.56, 5.00], ["TopMetal1", 2841.60, 5.00],
+    ["TopMetal1", 563.52, 849.28], ["TopMetal1", 1702.56, 849.28], ["TopMetal1", 2841.60, 849.28],
+]
+sources.VSS = [
+    ["TopMetal1", 575.52, 5.00], ["TopMetal1", 1714.56, 5.00], ["TopMetal1", 2853.60, 5.00],
+    ["TopMetal1", 575.52, 849.28], ["TopMetal1", 1714.56, 849.28], ["TopMetal1", 2853.60, 849.28],
+]
+
 # Clocks by mode
 [[timing.clock]]
 name = "clk_smp"
@@ -86,3 +97,19 @@ max = 0
 [[goal]]
 figure = "macro_area_um2"
 min = 724900
+
+# Frozen outline: a 4:1 strip at 52% starting utilization of the frozen
+# netlist, 3,417.12 x 854.28 um, between fixed neighbours
+[[goal]]
+figure = "die_area_um2"
+max = 2919178
+
+[[goal]]
+figure = "die_width_um"
+min = 3417.11
+max = 3417.13
+
+[[goal]]
+figure = "die_height_um"
+min = 854.27
+max = 854.29

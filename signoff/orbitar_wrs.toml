@@ -13,18 +13,8 @@ synth = "$build/1_synth.v"
 odb = "$build/final.odb"
 gds = "$build/final.gds"
 
-# Supply taps: the twelve TopMetal1 pins, VDD and VSS side by side at
-# x = W/6, W/2 and 5W/6 on both long edges. The points are the pin centres
-# on the current outline, 3417.12 x 854.28 um, and move with it.
-[power]
-sources.VDD = [
-    ["TopMetal1", 563.52, 5.00], ["TopMetal1", 1702.56, 5.00], ["TopMetal1", 2841.60, 5.00],
-    ["TopMetal1", 563.52, 849.28], ["TopMetal1", 1702.56, 849.28], ["TopMetal1", 2841.60, 849.28],
-]
-sources.VSS = [
-    ["TopMetal1", 575.52, 5.00], ["TopMetal1", 1714.56, 5.00], ["TopMetal1", 2853.60, 5.00],
-    ["TopMetal1", 575.52, 849.28], ["TopMetal1", 1714.56, 849.28], ["TopMetal1", 2853.60, 849.28],
-]
+# The twelve TopMetal1 supply taps are stated once, as [power] sources of
+# the limits file.
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
