@@ -7,10 +7,9 @@ source $rc_script
 set_routing_layers -signal $signal_layer_min-$signal_layer_max
 set_dont_use $dont_use_cells
 
-# Repair covers every mode at once. With the scan, test and BIST controls
-# free, the shift and BIST paths get hold repair too.
+# Repair covers every mode at once. With the scan and test controls free,
+# the shift paths get hold repair too.
 unset_case_analysis [get_ports {scan_en test_mode}]
-unset_case_analysis [get_pins {bist_busy_reg/Q bist_en_reg/Q}]
 
 # Port buffers and tie cells. Synthesis leaves one tie cell for the reset
 # pins of all flops without a reset, over 4,000 loads, so every load gets a
@@ -150,6 +149,56 @@ dict for {name iterms} $sram_clock_pins {
     $buffer setPlacementStatus PLACED
 }
 puts "SRAM clock pins moved to the register tree: [dict size $sram_clock_pins] macros"
+
+# The tree builder sometimes hangs a register on an inner net of the tree,
+# hundreds of microns from the buffer that drives it, and that pin's slew
+# then nears the limit. Such registers move to the nearest leaf with a free
+# slot.
+proc inner_sinks {net} {
+    set sinks {}
+    set buffers {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set output [$inst findITerm X]
+        if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && $output ne "NULL" && [$output getNet] ne "NULL"} {
+            lappend buffers [$output getNet]
+        } elseif {[[$inst getMaster] isSequential] && [[$inst getMaster] getName] ne $::clock_gate_cell} {
+            lappend sinks $iterm
+        }
+    }
+    set found {}
+    if {[llength $buffers]} {
+        set found $sinks
+    }
+    foreach below $buffers {
+        lappend found {*}[inner_sinks $below]
+    }
+    return $found
+}
+
+set stranded 0
+foreach iterm [inner_sinks $register_root] {
+    lassign [$iterm getAvgXY] found sink_x sink_y
+    lassign [[[[$iterm getNet] getFirstOutput] getInst] getLocation] driver_x driver_y
+    if {abs($sink_x - $driver_x) + abs($sink_y - $driver_y) < [dbu 100.0]} continue
+    set best ""
+    foreach leaf $leaves {
+        set leaf_net [[$leaf findITerm X] getNet]
+        if {[llength [$leaf_net getITerms]] > 8} continue
+        lassign [$leaf getLocation] x y
+        set distance [expr {abs($x - $sink_x) + abs($y - $sink_y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $leaf_net
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} continue
+    $iterm disconnect
+    $iterm connect $best
+    incr stranded
+}
+puts "Registers moved from inner tree nets to leaves: $stranded"
 
 # Clock buffers over the fanout limit of 8, such as the root of one gated
 # branch, get a twin beside them that takes the loads east of the middle
@@ -323,7 +372,6 @@ set ::clock_tree_built 1
 read_sdc $flow_dir/sdc/func.sdc
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports {scan_en test_mode}]
-unset_case_analysis [get_pins {bist_busy_reg/Q bist_en_reg/Q}]
 
 estimate_parasitics -placement
 report_corners "Tree built"
@@ -337,6 +385,13 @@ check_placement -verbose
 
 estimate_parasitics -placement
 report_corners "Clock tree stage"
+foreach clock {clk_smp reg_clk} {
+    set worst 0.0
+    foreach pin [all_registers -clock_pins -clock [get_clocks $clock]] {
+        set worst [expr {max($worst, [get_property $pin slew_max_rise])}]
+    }
+    puts [format "Clock tree stage: worst clock pin slew of %s %.3f ns" $clock $worst]
+}
 report_design_area
 
 write_db $build/8_cts.odb

@@ -15,7 +15,6 @@ set ::clock_tree_built 1
 read_sdc $flow_dir/sdc/func.sdc
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports {scan_en test_mode}]
-unset_case_analysis [get_pins {bist_busy_reg/Q bist_en_reg/Q}]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build/final.spef

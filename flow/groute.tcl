@@ -7,7 +7,6 @@ read_sdc $flow_dir/sdc/func.sdc
 source $rc_script
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports {scan_en test_mode}]
-unset_case_analysis [get_pins {bist_busy_reg/Q bist_en_reg/Q}]
 set_dont_use $dont_use_cells
 
 # Metal1 is left to pin access, so global routing starts on Metal2

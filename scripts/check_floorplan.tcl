@@ -103,6 +103,38 @@ foreach inst $cells {
 }
 result [expr {$intruders == 0}] keepouts "$intruders cells inside macro halos of $macro_halo_um um"
 
+# SRAM read path: each capture flop within 50 um of its macro's A_DOUT pin
+set capture_limit_um 50.0
+set capture_worst 0.0
+set capture_count 0
+set capture_far 0
+dict for {bank inst} $macros {
+    foreach iterm [$inst getITerms] {
+        if {![string match A_DOUT* [[$iterm getMTerm] getName]]} continue
+        set flop ""
+        foreach load [[$iterm getNet] getITerms] {
+            if {[string match *capture_q* [[$load getInst] getName]]} { set flop $load }
+        }
+        if {$flop eq ""} {
+            incr capture_far
+            puts "No capture flop on [$inst getName]/[[$iterm getMTerm] getName]"
+            continue
+        }
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        lassign [$flop getAvgXY] found flop_x flop_y
+        set distance [microns [expr {abs($pin_x - $flop_x) + abs($pin_y - $flop_y)}]]
+        set capture_worst [expr {max($capture_worst, $distance)}]
+        incr capture_count
+        if {$distance > $capture_limit_um} {
+            incr capture_far
+            puts [format "Capture flop %s is %.1f um from its pin" [[$flop getInst] getName] $distance]
+        }
+    }
+}
+result [expr {$capture_count == 256 && $capture_far == 0}] capture_distance \
+    [format "%d capture flops, worst %.1f um from the A_DOUT pin, %d over the target of %.0f um" \
+        $capture_count $capture_worst $capture_far $capture_limit_um]
+
 # Utilization, overall and by region. A region's free area leaves out the
 # macros and their halos.
 proc utilization {region} {

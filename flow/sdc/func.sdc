@@ -7,8 +7,4 @@ source $sdc_dir/clocks.sdc
 set_case_analysis 0 [get_ports scan_en]
 # Test mode low, so the resets pass through their synchronizers
 set_case_analysis 0 [get_ports test_mode]
-# Memory BIST idle. Outside a BIST run the engine's busy and bist_en
-# registers stay low, which leaves the playback and load paths.
-set_case_analysis 0 [get_pins {bist_busy_reg/Q bist_en_reg/Q}]
-
 source $sdc_dir/ports.sdc

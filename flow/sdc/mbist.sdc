@@ -7,8 +7,7 @@ source $sdc_dir/clocks.sdc
 set_case_analysis 0 [get_ports scan_en]
 # Test mode low, so the resets pass through their synchronizers
 set_case_analysis 0 [get_ports test_mode]
-# Memory BIST running. The engine's busy register is high from start to
-# report, and loading and playback are refused meanwhile.
-set_case_analysis 1 [get_pins bist_busy_reg/Q]
+# The BIST engine's controls are registers of clk_smp and are timed like
+# every other path, so this mode differs from func only in its name.
 
 source $sdc_dir/ports.sdc
