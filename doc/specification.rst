@@ -257,7 +257,7 @@ Clocks, resets and modes
    * - ``func``
      - 8.695 ns
      - 40 ns
-     - ``scan_en`` 0, ``test_mode`` 0, BIST off
+     - ``scan_en`` 0, ``test_mode`` 0
    * - ``shift``
      - 40 ns
      - 40 ns
@@ -265,7 +265,10 @@ Clocks, resets and modes
    * - ``mbist``
      - 8.695 ns
      - 40 ns
-     - ``scan_en`` 0, ``test_mode`` 0, BIST on
+     - ``scan_en`` 0, ``test_mode`` 0
+
+The BIST engine's controls are ordinary ``clk_smp`` registers and are timed in every mode,
+so ``func`` and ``mbist`` time the same paths. No internal pin is held by case analysis.
 
 Both resets are asserted asynchronously and released through a two-flop synchronizer in
 their own domain. ``test_mode`` bypasses the synchronizers, so the tester controls the
