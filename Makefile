@@ -281,23 +281,81 @@ check-clock-drop:
 	    --cells $(BUILD)/reports/clock_cells.txt $(IR_SCALE) --report $(BUILD)/reports/clock_drop.txt
 
 # ---------------------------------------------------------------------------
-# Hand-off views of the final block: LEF abstract, Liberty models of the
-# slow, typical and fast corners (one session each), SPEF, netlist and SDC
+# Hand-off views of the final block, under $(BUILD)/views: the LEF abstract
+# with its read-back checks, Liberty models of the func mode at each corner,
+# SPEF, netlists with and without supplies, GDS, the SDC of each mode and the
+# pin order. Each Liberty model is written in a session with only its
+# corner's libraries. VIEW_SPEF_<slow|typ|fast> may name the parasitics of a
+# sign-off run; without it the block is extracted here.
 
-VIEW_CORNERS = slow typ fast
-VIEWS = $(BUILD)/views/orbitar_wrs.lef $(BUILD)/views/orbitar_wrs.v $(BUILD)/views/orbitar_wrs.sdc \
-    $(BUILD)/views/orbitar_wrs.spef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/orbitar_wrs_$(corner).lib)
+VIEW_DIR = $(BUILD)/views
+VIEW_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+VIEW_MODES = func shift mbist
+corner_role = $(firstword $(subst _, ,$(1)))
+TECH_LEF = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+CELL_LEFS = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/$(SRAM).lef
+
+VIEWS = $(VIEW_DIR)/orbitar_wrs.lef $(VIEW_DIR)/lef_check.txt $(VIEW_DIR)/abstract_check.txt \
+    $(VIEW_DIR)/orbitar_wrs.v $(VIEW_DIR)/orbitar_wrs_pg.v $(VIEW_DIR)/orbitar_wrs.gds \
+    $(VIEW_DIR)/orbitar_wrs_pins.csv $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/orbitar_wrs_$(mode).sdc) \
+    $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/orbitar_wrs_$(corner).spef $(VIEW_DIR)/orbitar_wrs_$(corner).lib)
 
 .PHONY: views
 views: $(VIEWS)
 
-$(BUILD)/views/orbitar_wrs.lef: $(BUILD)/final.odb flow/views.tcl
+# Abstract, finished with antenna values and pin cut-outs in the obstructions
+$(VIEW_DIR)/abstract.lef: $(BUILD)/final.odb flow/views.tcl
+	@mkdir -p $(VIEW_DIR) $(BUILD)/logs
 	VIEW=lef $(OPENROAD_RUN) -log $(BUILD)/logs/view_lef.log flow/views.tcl
-$(BUILD)/views/orbitar_wrs.v: $(BUILD)/final.odb flow/views.tcl
+$(VIEW_DIR)/port_nets.txt: $(VIEW_DIR)/abstract.lef
+	test -f $@
+$(VIEW_DIR)/orbitar_wrs.lef: scripts/abstract_lef.py $(VIEW_DIR)/abstract.lef $(VIEW_DIR)/port_nets.txt
+	$(PYTHON) scripts/abstract_lef.py --abstract $(VIEW_DIR)/abstract.lef --ports $(VIEW_DIR)/port_nets.txt \
+	    --tech $(TECH_LEF) --cells $(CELL_LEFS) --out $@
+
+# The abstract read back into OpenROAD beside the block, and into KLayout
+# over the block's GDS
+$(VIEW_DIR)/lef_check.txt: $(VIEW_DIR)/orbitar_wrs.lef flow/views.tcl
+	rm -f $@
+	VIEW=lef_check $(OPENROAD_RUN) -log $(BUILD)/logs/view_lef_check.log flow/views.tcl
+$(VIEW_DIR)/abstract_check.txt: scripts/check_abstract.py $(VIEW_DIR)/orbitar_wrs.lef $(BUILD)/final.gds
+	rm -f $@
+	$(KLAYOUT) -zz -r scripts/check_abstract.py -rd lef=$(VIEW_DIR)/orbitar_wrs.lef -rd tech=$(TECH_LEF) \
+	    -rd gds=$(BUILD)/final.gds -rd map=$(PLATFORM_DIR)/sg13g2.map -rd top=orbitar_wrs -rd report=$@
+	test -f $@
+
+# Netlists, GDS and pin order
+$(VIEW_DIR)/orbitar_wrs.v: $(BUILD)/final.odb flow/views.tcl
+	@mkdir -p $(VIEW_DIR) $(BUILD)/logs
 	VIEW=netlist $(OPENROAD_RUN) -log $(BUILD)/logs/view_netlist.log flow/views.tcl
-$(BUILD)/views/orbitar_wrs.sdc: $(BUILD)/final.odb flow/views.tcl $(SDC_FILES)
-	VIEW=sdc $(OPENROAD_RUN) -log $(BUILD)/logs/view_sdc.log flow/views.tcl
-$(BUILD)/views/orbitar_wrs.spef: $(BUILD)/final.odb flow/views.tcl
-	VIEW=spef $(OPENROAD_RUN) -log $(BUILD)/logs/view_spef.log flow/views.tcl
-$(BUILD)/views/orbitar_wrs_%.lib: $(BUILD)/final.odb flow/views.tcl
-	VIEW=lib CORNER=$* $(OPENROAD_RUN) -log $(BUILD)/logs/view_lib_$*.log flow/views.tcl
+$(VIEW_DIR)/orbitar_wrs_pg.v: $(VIEW_DIR)/orbitar_wrs.v
+	test -f $@
+$(VIEW_DIR)/orbitar_wrs.gds: $(BUILD)/final.gds
+	@mkdir -p $(VIEW_DIR)
+	cp $< $@
+$(VIEW_DIR)/orbitar_wrs_pins.csv: scripts/pin_order.tcl flow/settings.tcl $(BUILD)/final.odb
+	@mkdir -p $(VIEW_DIR) $(BUILD)/logs
+	ODB=$(BUILD)/final.odb OUT=$@ $(OPENROAD_RUN) -log $(BUILD)/logs/view_pins.log scripts/pin_order.tcl
+
+# Parasitics. The kit's extraction rules hold one RC model, so our own
+# extraction serves every corner. The stamp follows the source's path and
+# content, so naming another SPEF copies it again.
+$(VIEW_DIR)/extracted.spef: $(BUILD)/final.odb flow/views.tcl
+	@mkdir -p $(VIEW_DIR) $(BUILD)/logs
+	VIEW=extract $(OPENROAD_RUN) -log $(BUILD)/logs/view_extract.log flow/views.tcl
+
+define view_corner
+$(BUILD)/stamps/view_spef_$(2).hash: $(or $(VIEW_SPEF_$(2)),$(VIEW_DIR)/extracted.spef)
+$(VIEW_DIR)/orbitar_wrs_$(1).spef: $(BUILD)/stamps/view_spef_$(2).hash
+	cp $(or $(VIEW_SPEF_$(2)),$(VIEW_DIR)/extracted.spef) $$@
+$(VIEW_DIR)/orbitar_wrs_$(1).lib: $(VIEW_DIR)/orbitar_wrs_$(1).spef $(VIEW_DIR)/orbitar_wrs_func_model.sdc flow/views.tcl
+	VIEW=lib CORNER=$(2) $$(OPENROAD_RUN) -log $(BUILD)/logs/view_lib_$(2).log flow/views.tcl
+endef
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_corner,$(corner),$(call corner_role,$(corner)))))
+
+# Constraints of each mode, their port budgets resolved on the slow corner's
+# parasitics. The func session also writes the model's copy.
+$(VIEW_DIR)/orbitar_wrs_%.sdc: $(VIEW_DIR)/orbitar_wrs_slow_1p08V_125C.spef flow/views.tcl $(SDC_FILES)
+	VIEW=sdc MODE=$* CORNER=slow $(OPENROAD_RUN) -log $(BUILD)/logs/view_sdc_$*.log flow/views.tcl
+$(VIEW_DIR)/orbitar_wrs_func_model.sdc: $(VIEW_DIR)/orbitar_wrs_func.sdc
+	test -f $@
