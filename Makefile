@@ -300,7 +300,7 @@ VIEWS = $(VIEW_DIR)/orbitar_wrs.lef $(VIEW_DIR)/lef_check.txt $(VIEW_DIR)/abstra
     $(VIEW_DIR)/orbitar_wrs_pins.csv $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/orbitar_wrs_$(mode).sdc) \
     $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/orbitar_wrs_$(corner).spef $(VIEW_DIR)/orbitar_wrs_$(corner).lib)
 
-.PHONY: views
+.PHONY: views check-timing-model
 views: $(VIEWS)
 
 # Abstract, finished with antenna values and pin cut-outs in the obstructions
@@ -359,3 +359,22 @@ $(VIEW_DIR)/orbitar_wrs_%.sdc: $(VIEW_DIR)/orbitar_wrs_slow_1p08V_125C.spef flow
 	VIEW=sdc MODE=$* CORNER=slow $(OPENROAD_RUN) -log $(BUILD)/logs/view_sdc_$*.log flow/views.tcl
 $(VIEW_DIR)/orbitar_wrs_func_model.sdc: $(VIEW_DIR)/orbitar_wrs_func.sdc
 	test -f $@
+
+# Liberty models of the slow and fast corners against STA on the routed
+# block, with the same parasitics and clocks and TIMING_MODEL_LOAD (pF) on
+# every output. TIMING_MODEL_LIB_<slow|fast> may name another model to
+# compare, such as an edited copy.
+TIMING_MODEL_CORNERS = slow_1p08V_125C fast_1p32V_m40C
+TIMING_MODEL_LOAD = 0.020
+
+check-timing-model: $(foreach corner,$(TIMING_MODEL_CORNERS),$(BUILD)/reports/timing_model_$(corner).txt)
+
+$(BUILD)/reports/timing_model_%.txt: $(VIEW_DIR)/orbitar_wrs_%.lib $(VIEW_DIR)/orbitar_wrs_%.spef \
+    $(VIEW_DIR)/orbitar_wrs_func_model.sdc scripts/check_timing_model.tcl scripts/check_timing_model.py FORCE
+	@mkdir -p $(BUILD)/reports $(BUILD)/logs
+	rm -f $@
+	ODB=$(BUILD)/final.odb CORNER=$(call corner_role,$*) SPEF=$(VIEW_DIR)/orbitar_wrs_$*.spef \
+	    SDC=$(VIEW_DIR)/orbitar_wrs_func_model.sdc LOAD=$(TIMING_MODEL_LOAD) OUT=$(BUILD)/reports/timing_model_$*.sta \
+	    $(OPENROAD_RUN) -log $(BUILD)/logs/timing_model_$*.log scripts/check_timing_model.tcl
+	$(PYTHON) scripts/check_timing_model.py --lib $(or $(TIMING_MODEL_LIB_$(call corner_role,$*)),$(VIEW_DIR)/orbitar_wrs_$*.lib) \
+	    --sta $(BUILD)/reports/timing_model_$*.sta --load $(TIMING_MODEL_LOAD) --report $@

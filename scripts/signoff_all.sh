@@ -42,6 +42,7 @@ step scan-shift make BUILD="$build" SCAN_ODB="$build/final.odb" check-scan
 step reset-x make BUILD="$build" check-reset-x
 step floorplan make BUILD="$build" check-floorplan
 step views make BUILD="$build" views
+step timing-model make BUILD="$build" check-timing-model
 
 if ((failed > 0)); then
     echo "failed steps: ${failures[*]}"
