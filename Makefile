@@ -300,7 +300,7 @@ VIEWS = $(VIEW_DIR)/orbitar_wrs.lef $(VIEW_DIR)/lef_check.txt $(VIEW_DIR)/abstra
     $(VIEW_DIR)/orbitar_wrs_pins.csv $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/orbitar_wrs_$(mode).sdc) \
     $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/orbitar_wrs_$(corner).spef $(VIEW_DIR)/orbitar_wrs_$(corner).lib)
 
-.PHONY: views check-timing-model
+.PHONY: views handoff check-timing-model
 views: $(VIEWS)
 
 # Abstract, finished with antenna values and pin cut-outs in the obstructions
@@ -359,6 +359,13 @@ $(VIEW_DIR)/orbitar_wrs_%.sdc: $(VIEW_DIR)/orbitar_wrs_slow_1p08V_125C.spef flow
 	VIEW=sdc MODE=$* CORNER=slow $(OPENROAD_RUN) -log $(BUILD)/logs/view_sdc_$*.log flow/views.tcl
 $(VIEW_DIR)/orbitar_wrs_func_model.sdc: $(VIEW_DIR)/orbitar_wrs_func.sdc
 	test -f $@
+
+# Committed copies of the views that the chip team reads, checked first
+HANDOFF_VIEWS = $(VIEW_DIR)/orbitar_wrs.lef $(VIEW_DIR)/orbitar_wrs_pins.csv \
+    $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/orbitar_wrs_$(corner).lib)
+
+handoff: views
+	$(PYTHON) scripts/handoff.py --to handoff $(HANDOFF_VIEWS)
 
 # Liberty models of the slow and fast corners against STA on the routed
 # block, with the same parasitics and clocks and TIMING_MODEL_LOAD (pF) on

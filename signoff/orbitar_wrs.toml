@@ -119,3 +119,21 @@ reason = "no register has a bit at 27, 29 or 31 that reads as one: the widest fi
 what = "unread_input"
 names = ["csr_wdata[26]", "csr_wdata[27]", "csr_wdata[28]", "csr_wdata[29]", "csr_wdata[30]", "csr_wdata[31]"]
 reason = "no writable field reaches above bit 25, and the interface ignores bits outside the listed fields"
+
+# Hand-off views: each committed copy must equal the one that make views
+# has just built
+[[rebuilt]]
+committed = "handoff/orbitar_wrs.lef"
+built = "$build/views/orbitar_wrs.lef"
+
+[[rebuilt]]
+committed = "handoff/orbitar_wrs_slow_1p08V_125C.lib"
+built = "$build/views/orbitar_wrs_slow_1p08V_125C.lib"
+
+[[rebuilt]]
+committed = "handoff/orbitar_wrs_typ_1p20V_25C.lib"
+built = "$build/views/orbitar_wrs_typ_1p20V_25C.lib"
+
+[[rebuilt]]
+committed = "handoff/orbitar_wrs_fast_1p32V_m40C.lib"
+built = "$build/views/orbitar_wrs_fast_1p32V_m40C.lib"
