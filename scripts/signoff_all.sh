@@ -24,6 +24,10 @@ step() {
     fi
 }
 
+# The views come first, since the sign-off run holds the committed hand-off
+# set to them
+step views make BUILD="$build" views
+
 step signoff signoff run signoff/orbitar_wrs.toml -D build="$build" --out "$out"
 
 # Skew on the parasitics that the sign-off run extracted
@@ -41,7 +45,6 @@ step ir-breakdown make BUILD="$build" IR_ODB="$build/final.odb" ir
 step scan-shift make BUILD="$build" SCAN_ODB="$build/final.odb" check-scan
 step reset-x make BUILD="$build" check-reset-x
 step floorplan make BUILD="$build" check-floorplan
-step views make BUILD="$build" views
 step timing-model make BUILD="$build" check-timing-model
 
 if ((failed > 0)); then
