@@ -268,9 +268,13 @@ $(BUILD)/reports/ir.txt: FORCE
 	rm -f $@
 	ODB=$(IR_ODB) OUT=$(BUILD)/ir REPORT=$@ $(OPENROAD_RUN) -log $(BUILD)/logs/ir.log scripts/ir_drop.tcl
 
+# The maps mark the worst clock-tree cell of make check-clock-drop's list.
+# IR_POWER_MW, the power of a sign-off run, goes into the titles.
+IR_MAP_OPTIONS = $(IR_SCALE) --clock-cells $(BUILD)/reports/clock_cells.txt $(if $(IR_POWER_MW),--power-mw $(IR_POWER_MW))
+
 ir-map:
-	$(PYTHON) scripts/ir_map.py $(IR_DIR)/VDD.voltage.csv $(BUILD)/reports/ir_VDD.png $(IR_SCALE)
-	$(PYTHON) scripts/ir_map.py $(IR_DIR)/VSS.voltage.csv $(BUILD)/reports/ir_VSS.png $(IR_SCALE)
+	$(PYTHON) scripts/ir_map.py $(IR_DIR)/VDD.voltage.csv $(BUILD)/reports/ir_VDD.png $(IR_MAP_OPTIONS)
+	$(PYTHON) scripts/ir_map.py $(IR_DIR)/VSS.voltage.csv $(BUILD)/reports/ir_VSS.png $(IR_MAP_OPTIONS)
 
 # The cell list comes from IR_ODB, so it must be the database that IR_DIR
 # was analysed on: a listed cell missing from a voltage file fails.
@@ -364,8 +368,10 @@ $(VIEW_DIR)/orbitar_wrs_func_model.sdc: $(VIEW_DIR)/orbitar_wrs_func.sdc
 HANDOFF_VIEWS = $(VIEW_DIR)/orbitar_wrs.lef $(VIEW_DIR)/orbitar_wrs_pins.csv \
     $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/orbitar_wrs_$(corner).lib)
 
+# The virus IR maps come from make ir-map on a sign-off run's voltage files
 handoff: views
 	$(PYTHON) scripts/handoff.py --to handoff $(HANDOFF_VIEWS)
+	for rail in VDD VSS; do cp $(BUILD)/reports/ir_$$rail.png handoff/orbitar_wrs_ir_virus_$$rail.png || exit 1; done
 
 # Liberty models of the slow and fast corners against STA on the routed
 # block, with the same parasitics and clocks and TIMING_MODEL_LOAD (pF) on
