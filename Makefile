@@ -276,6 +276,13 @@ ir-map:
 	$(PYTHON) scripts/ir_map.py $(IR_DIR)/VDD.voltage.csv $(BUILD)/reports/ir_VDD.png $(IR_MAP_OPTIONS)
 	$(PYTHON) scripts/ir_map.py $(IR_DIR)/VSS.voltage.csv $(BUILD)/reports/ir_VSS.png $(IR_MAP_OPTIONS)
 
+# Current of each supply tap from a sign-off run's current files
+.PHONY: tap-currents
+tap-currents:
+	@mkdir -p $(BUILD)/reports
+	$(PYTHON) scripts/tap_currents.py --ir-dir $(IR_DIR) --limits signoff/orbitar_wrs.limits.toml \
+	    --power-mw $(IR_POWER_MW) --report $(BUILD)/reports/tap_currents.txt
+
 # The cell list comes from IR_ODB, so it must be the database that IR_DIR
 # was analysed on: a listed cell missing from a voltage file fails.
 check-clock-drop:
