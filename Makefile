@@ -114,6 +114,15 @@ $(BUILD)/10_route.odb: $(BUILD)/stamps/route.hash
 	rm -f $@
 	$(OPENROAD_RUN) -log $(BUILD)/logs/10_route.log flow/route.tcl
 
+# Timing ECO on the routed database. Extraction rewrites the wires it
+# reads, so the parasitics before and after come from sessions of their own.
+$(BUILD)/stamps/eco.hash: flow/eco.tcl $(FLOW_CORNERS) $(SDC_FILES) $(BUILD)/10_route.odb
+$(BUILD)/11_eco.odb: $(BUILD)/stamps/eco.hash
+	rm -f $@
+	EXTRACT="$(BUILD)/10_route.odb before" $(OPENROAD_RUN) -log $(BUILD)/logs/11_eco_before.log flow/eco.tcl
+	$(OPENROAD_RUN) -log $(BUILD)/logs/11_eco.log flow/eco.tcl
+	EXTRACT="$@ after" $(OPENROAD_RUN) -log $(BUILD)/logs/11_eco_after.log flow/eco.tcl
+
 # Final database, DEF and netlist
 $(BUILD)/stamps/final.hash: flow/final.tcl $(FLOW_CORNERS) $(SDC_FILES) $(BUILD)/10_route.odb
 $(BUILD)/final.odb: $(BUILD)/stamps/final.hash
@@ -143,7 +152,7 @@ doc/layout.png: scripts/layout_image.py $(BUILD)/final.gds
 	$(KLAYOUT) -zz -r scripts/layout_image.py -rd gds=$(BUILD)/final.gds \
 	    -rd layers=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp -rd out=$@
 
-.PHONY: synth floorplan scan grid place stitch repair timing flow cts groute route final gds image
+.PHONY: synth floorplan scan grid place stitch repair timing flow cts groute route eco final gds image
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 scan: $(BUILD)/3_scan.odb
@@ -155,6 +164,7 @@ timing: $(foreach mode,$(MODES),$(BUILD)/reports/timing_$(mode).txt)
 cts: $(BUILD)/8_cts.odb
 groute: $(BUILD)/9_groute.odb
 route: $(BUILD)/10_route.odb
+eco: $(BUILD)/11_eco.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 image: doc/layout.png
