@@ -124,7 +124,7 @@ $(BUILD)/11_eco.odb: $(BUILD)/stamps/eco.hash
 	EXTRACT="$@ after" $(OPENROAD_RUN) -log $(BUILD)/logs/11_eco_after.log flow/eco.tcl
 
 # Final database, DEF and netlist
-$(BUILD)/stamps/final.hash: flow/final.tcl $(FLOW_CORNERS) $(SDC_FILES) $(BUILD)/10_route.odb
+$(BUILD)/stamps/final.hash: flow/final.tcl $(FLOW_CORNERS) $(SDC_FILES) $(BUILD)/11_eco.odb
 $(BUILD)/final.odb: $(BUILD)/stamps/final.hash
 	rm -f $@ $(BUILD)/final.def $(BUILD)/final.v
 	$(OPENROAD_RUN) -log $(BUILD)/logs/final.log flow/final.tcl

@@ -1,7 +1,7 @@
 # Final database, DEF and netlist, and timing on extracted wires
 source [file dirname [info script]]/open_corners.tcl
 
-read_db $build/10_route.odb
+read_db $build/11_eco.odb
 global_connect
 check_placement -verbose
 report_design_area
