@@ -116,7 +116,7 @@ $(BUILD)/10_route.odb: $(BUILD)/stamps/route.hash
 
 # Timing ECO on the routed database. Extraction rewrites the wires it
 # reads, so the parasitics before and after come from sessions of their own.
-$(BUILD)/stamps/eco.hash: flow/eco.tcl $(FLOW_CORNERS) $(SDC_FILES) $(BUILD)/10_route.odb
+$(BUILD)/stamps/eco.hash: flow/eco.tcl flow/extraction.tcl $(FLOW_CORNERS) $(SDC_FILES) $(BUILD)/10_route.odb
 $(BUILD)/11_eco.odb: $(BUILD)/stamps/eco.hash
 	rm -f $@
 	EXTRACT="$(BUILD)/10_route.odb before" $(OPENROAD_RUN) -log $(BUILD)/logs/11_eco_before.log flow/eco.tcl
@@ -124,7 +124,7 @@ $(BUILD)/11_eco.odb: $(BUILD)/stamps/eco.hash
 	EXTRACT="$@ after" $(OPENROAD_RUN) -log $(BUILD)/logs/11_eco_after.log flow/eco.tcl
 
 # Final database, DEF and netlist
-$(BUILD)/stamps/final.hash: flow/final.tcl $(FLOW_CORNERS) $(SDC_FILES) $(BUILD)/11_eco.odb
+$(BUILD)/stamps/final.hash: flow/final.tcl flow/extraction.tcl $(FLOW_CORNERS) $(SDC_FILES) $(BUILD)/11_eco.odb
 $(BUILD)/final.odb: $(BUILD)/stamps/final.hash
 	rm -f $@ $(BUILD)/final.def $(BUILD)/final.v
 	$(OPENROAD_RUN) -log $(BUILD)/logs/final.log flow/final.tcl
@@ -358,17 +358,19 @@ $(VIEW_DIR)/orbitar_wrs_pins.csv: scripts/pin_order.tcl flow/settings.tcl $(BUIL
 	@mkdir -p $(VIEW_DIR) $(BUILD)/logs
 	ODB=$(BUILD)/final.odb OUT=$@ $(OPENROAD_RUN) -log $(BUILD)/logs/view_pins.log scripts/pin_order.tcl
 
-# Parasitics. The kit's extraction rules hold one RC model, so our own
-# extraction serves every corner. The stamp follows the source's path and
-# content, so naming another SPEF copies it again.
-$(VIEW_DIR)/extracted.spef: $(BUILD)/final.odb flow/views.tcl
+# Parasitics of each corner, extracted as the sign-off does it. The stamp
+# follows the source's path and content, so naming another SPEF copies it
+# again.
+$(VIEW_DIR)/extracted_slow.spef: $(BUILD)/final.odb flow/views.tcl flow/extraction.tcl
 	@mkdir -p $(VIEW_DIR) $(BUILD)/logs
 	VIEW=extract $(OPENROAD_RUN) -log $(BUILD)/logs/view_extract.log flow/views.tcl
+$(VIEW_DIR)/extracted_typ.spef $(VIEW_DIR)/extracted_fast.spef: $(VIEW_DIR)/extracted_slow.spef
+	test -f $@
 
 define view_corner
-$(BUILD)/stamps/view_spef_$(2).hash: $(or $(VIEW_SPEF_$(2)),$(VIEW_DIR)/extracted.spef)
+$(BUILD)/stamps/view_spef_$(2).hash: $(or $(VIEW_SPEF_$(2)),$(VIEW_DIR)/extracted_$(2).spef)
 $(VIEW_DIR)/orbitar_wrs_$(1).spef: $(BUILD)/stamps/view_spef_$(2).hash
-	cp $(or $(VIEW_SPEF_$(2)),$(VIEW_DIR)/extracted.spef) $$@
+	cp $(or $(VIEW_SPEF_$(2)),$(VIEW_DIR)/extracted_$(2).spef) $$@
 $(VIEW_DIR)/orbitar_wrs_$(1).lib: $(VIEW_DIR)/orbitar_wrs_$(1).spef $(VIEW_DIR)/orbitar_wrs_func_model.sdc flow/views.tcl
 	VIEW=lib CORNER=$(2) $$(OPENROAD_RUN) -log $(BUILD)/logs/view_lib_$(2).log flow/views.tcl
 endef

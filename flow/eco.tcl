@@ -10,15 +10,9 @@ proc read_constraints {} {
     read_sdc $flow_dir/sdc/func.sdc
     set_propagated_clock [all_clocks]
     unset_case_analysis [get_ports {scan_en test_mode}]
-    unset_case_analysis [get_pins {bist_busy_reg/Q bist_en_reg/Q}]
 }
 
-# Extraction as sign-off does it: nominal rules, with wire capacitance 12%
-# higher at the slow corner and 12% lower at the fast one. The via
-# resistance per cut is the technology LEF's, because the platform's RC
-# script leaves a tenth of it in the database.
-set wire_cap_scale {slow 1.12 fast 0.88}
-set via_resistance {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
+source $flow_dir/extraction.tcl
 
 # Extraction session. Extraction rewrites the wires that it reads, so it
 # never runs in the session that routes or writes a database. EXTRACT names
@@ -27,16 +21,8 @@ if {[info exists ::env(EXTRACT)]} {
     lassign $::env(EXTRACT) odb label
     read_db $odb
     read_constraints
-    dict for {layer ohms} $via_resistance {
-        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-    }
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    foreach {corner scale} $wire_cap_scale {
-        # the factor applies to the extracted values, not to the last
-        # adjusted ones
-        adjust_rc -cc_factor $scale -gndc_factor $scale
-        write_spef $eco_dir/${label}_$corner.spef
+    extract_corners $eco_dir/$label {slow fast}
+    foreach corner {slow fast} {
         read_spef -corner $corner $eco_dir/${label}_$corner.spef
     }
     report_corners "ECO $label"
@@ -86,6 +72,10 @@ foreach {layer adjustment} $route_layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental
+# Slew and capacitance limits on the extracted wires. Antenna diodes and
+# detailed routing can take a net that was repaired on estimates just over
+# its limit (300.3 fF against 300 in run 08).
+repair_design -slew_margin 5 -cap_margin 5
 # Setup is repaired by sizing alone. On a routed database the resizer
 # builds its buffer trees from the stored guides, and it stops with
 # RSZ-0074 where a net's guides do not reach all of its pins.

@@ -15,10 +15,10 @@ set ::clock_tree_built 1
 read_sdc $flow_dir/sdc/func.sdc
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports {scan_en test_mode}]
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build/final.spef
-read_spef -corner slow $build/final.spef
-read_spef -corner fast $build/final.spef
+source $flow_dir/extraction.tcl
+extract_corners $build/final {slow fast}
+foreach corner {slow fast} {
+    read_spef -corner $corner $build/final_$corner.spef
+}
 report_corners "Final"
 report_wire_length -summary

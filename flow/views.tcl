@@ -127,12 +127,10 @@ if {$view eq "netlist"} {
     exit
 }
 
-# Parasitics of our own. The kit's rules hold one RC model, so the SPEF
-# serves every corner.
+# Parasitics of our own, extracted as the sign-off extracts them
 if {$view eq "extract"} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $views/extracted.spef
+    source $flow_dir/extraction.tcl
+    extract_corners $views/extracted {slow typ fast}
     exit
 }
 
