@@ -14,6 +14,29 @@ proc read_constraints {} {
 
 source $flow_dir/extraction.tcl
 
+# Driving cell of the pin that is closest to, or furthest over, its slew
+# or capacitance limit. OpenSTA's list of violators leaves out a pin that is
+# over by a fraction of a femtofarad, so the worst pin is read from the
+# verbose report instead.
+proc worst_limit_driver {check report} {
+    report_check_types -max_$check -verbose > $report
+    set handle [open $report]
+    set text [read $handle]
+    close $handle
+    if {![regexp -line {^Pin (\S+) } $text -> pin]} {
+        error "no pin in $report"
+    }
+    set sta_pin [get_pins -quiet [string map {[ \\[ ] \\]} $pin]]
+    if {[llength $sta_pin] != 1} {
+        error "no instance pin $pin, listed in $report"
+    }
+    return [[[[sta::sta_to_db_pin $sta_pin] getNet] getFirstOutput] getInst]
+}
+
+proc limit_margin {check} {
+    return [sta::max_${check}_check_slack_limit]
+}
+
 # Extraction session. Extraction rewrites the wires that it reads, so it
 # never runs in the session that routes or writes a database. EXTRACT names
 # the database and the label of its parasitics and report lines.
@@ -26,6 +49,14 @@ if {[info exists ::env(EXTRACT)]} {
         read_spef -corner $corner $eco_dir/${label}_$corner.spef
     }
     report_corners "ECO $label"
+    foreach check {slew capacitance} {
+        set margin [limit_margin $check]
+        puts [format "ECO %s: worst %s slack %.1f%% of its limit" $label $check [expr {100.0 * $margin}]]
+        if {$label eq "after" && $margin < 0} {
+            worst_limit_driver $check $build/reports/eco_${check}_after.txt
+            error "a pin is still over its $check limit, see $build/reports/eco_${check}_after.txt"
+        }
+    }
     exit
 }
 
@@ -72,10 +103,33 @@ foreach {layer adjustment} $route_layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental
-# Slew and capacitance limits on the extracted wires. Antenna diodes and
-# detailed routing can take a net that was repaired on estimates just over
-# its limit (300.3 fF against 300 in run 08).
-repair_design -slew_margin 5 -cap_margin 5
+# Drivers within 5% of their slew or capacitance limit on the extracted
+# wires take the next drive strength, one at a time from the worst.
+# Antenna diodes and detailed routing can take a net that was repaired on
+# estimates just over its limit (300.3 fF against 300 in run 08).
+# repair_design is not used here: it counts antenna diodes as fanout and
+# buffers nets that no limit binds, and the new nets then broke the
+# capacitance limit themselves.
+set upsized {}
+foreach check {slew capacitance} {
+    while {[limit_margin $check] < 0.05 && [llength $upsized] < 50} {
+        set driver [worst_limit_driver $check $build/reports/eco_${check}_repair.txt]
+        if {![regexp {^(.+)_(\d+)$} [[$driver getMaster] getName] -> base drive] || $driver in $upsized} break
+        set bigger ""
+        foreach stronger {2 4 8 16} {
+            set master [[ord::get_db] findMaster ${base}_$stronger]
+            if {$stronger > $drive && $master ne "NULL" && "${base}_$stronger" ni $dont_use_cells} {
+                set bigger $master
+                break
+            }
+        }
+        if {$bigger eq ""} break
+        $driver swapMaster $bigger
+        lappend upsized $driver
+    }
+    puts [format "ECO: worst %s slack %.1f%% of its limit after upsizing" $check [expr {100.0 * [limit_margin $check]}]]
+}
+puts "ECO: [llength $upsized] drivers upsized for slew or capacitance"
 # Setup is repaired by sizing alone. On a routed database the resizer
 # builds its buffer trees from the stored guides, and it stops with
 # RSZ-0074 where a net's guides do not reach all of its pins.

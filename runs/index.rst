@@ -79,3 +79,12 @@ is the worst hold slack at the stage reached. Area is cells and macros.
      - not routed
      - not run
      - 1,519,863 (design area)
+   * - :doc:`08-capture-flops-and-clock-slew`
+     - 98d3440
+     - GDS, full sign-off
+     - +0.164
+     - 0
+     - +0.064 (fast)
+     - 0
+     - 0
+     - 1,524,541
