@@ -3,44 +3,113 @@ Orbitar-WRS integration notes
 
 These notes are for the chip team that places ``orbitar_wrs`` between the channel's host
 DMA block (north) and the DAC serializer (south). The ports and registers are described in
-the interface document; the floorplan, clocks and grid in the specification.
+the interface document; the floorplan, clocks and grid in the specification. Figures come
+from run 08 (``runs/``) unless a line names another run.
 
-Outline and pins
-----------------
+Hand-off set
+------------
 
-The block is a 4:1 strip. The outline follows from the frozen netlist at 52% starting
-utilization and is fixed once it is frozen, because both neighbours are fixed.
+The committed files in ``handoff/`` are generated from the final database by ``make
+views`` and ``make handoff``, and each says so in its header (the two maps in their PNG
+description). A sign-off run compares the committed LEF and Liberty files with the ones it
+has just built.
 
 .. list-table::
    :header-rows: 1
 
-   * - Edge
-     - Pins
-   * - South
-     - ``smp_valid`` then ``smp_data[0]`` to ``smp_data[47]``, west to east, on Metal2,
-       within the central opening between the macro groups
-   * - North
-     - ``load_*`` and ``csr_*``, on Metal2, within the central opening
-   * - West
-     - ``clk_smp``, ``reg_clk``, ``rst_smp_n``, ``rst_reg_n``, ``trig``, ``scan_en``,
-       ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``, on Metal3, within the logic band
-   * - Both long edges
-     - Twelve TopMetal1 supply taps, VDD and VSS side by side at x = W/6, W/2 and 5W/6
+   * - File
+     - Contents
+   * - ``orbitar_wrs.lef``
+     - Abstract: outline, signal pins with their antenna gate or diffusion area, the twelve
+       TopMetal1 supply taps, obstructions on Metal1 to TopMetal1
+   * - ``orbitar_wrs_slow_1p08V_125C.lib``, ``_typ_1p20V_25C.lib``, ``_fast_1p32V_m40C.lib``
+     - Timing models of the ``func`` mode, one corner each
+   * - ``orbitar_wrs_pins.csv``
+     - Every pin with its edge, layer, centre and index along the edge, for the block and
+       for the mirrored copy
+   * - ``orbitar_wrs_ir_virus_VDD.png``, ``orbitar_wrs_ir_virus_VSS.png``
+     - Static IR drop of each rail on the virus workload, with the worst point and the
+       worst clock-tree cell
 
-The second channel's copy is mirrored at the chip about the vertical axis. Its south pin
-order is therefore reversed, east to west, and the DAC serializer of that channel must
-take its bits in that order. Nothing inside the block changes.
+The GDS, netlists (with and without supply pins), SPEF of each corner and the SDC of each
+mode are built by ``make views`` into the build folder and are not committed.
+
+The Liberty models carry no clock uncertainty and no on-chip variation derate, so the chip
+applies its own. They were written from the ``func`` constraints without the clock ports'
+driving cells, because ``write_timing_model`` would count those cells into every arc. The
+project's timing-model check compares their port arcs with STA on the routed block and
+the same parasitics (``make check-timing-model``, within 2% or 10 ps).
+
+Placement of the two copies
+---------------------------
+
+The block is a 4:1 strip, 3,417.12 x 854.28 um. The outline is frozen, because both
+neighbours are fixed. The first channel's copy is placed as drawn (R0). The second
+channel's copy is mirrored at the chip about its vertical axis (MY).
+
+Mirroring changes the pins, and nothing inside the block:
+
+- The west-edge pins (clocks, resets, trigger, scan) move to the east edge, still on
+  Metal3 and at the same heights.
+- The south pin order is reversed. The DAC serializer of the mirrored copy takes
+  ``smp_valid`` at the east end of the bus and ``smp_data[0]`` next to it, and so on
+  towards the west. ``orbitar_wrs_pins.csv`` lists each pin's position and index for
+  both copies.
+- The supply taps swap rails. The block's VDD tap centres are 12 um west of their VSS
+  partners, so in the mirrored copy each VDD tap lies where the drawn copy has a VSS tap.
+
+.. list-table:: Tap centres on TopMetal1 (um from the copy's own lower left corner)
+   :header-rows: 1
+
+   * - Copy
+     - VDD, x
+     - VSS, x
+   * - Drawn (R0)
+     - 563.52, 1,702.56, 2,841.60
+     - 575.52, 1,714.56, 2,853.60
+   * - Mirrored (MY)
+     - 575.52, 1,714.56, 2,853.60
+     - 563.52, 1,702.56, 2,841.60
+
+The taps are 8 x 10 um, at y = 5.00 (south) and y = 849.28 (north) in both copies.
 
 Supplies
 --------
 
-The block's supply pins are the twelve TopMetal1 taps, which the chip joins from its
-TopMetal2 straps. TopMetal2 is the chip's and the block uses none of it. The SRAMs' array
-supply (``VDDARRAY!``) joins ``VDD`` inside the block.
+The chip joins each tap from a TopMetal2 strap of the same rail that passes over the
+tap's centre. The block uses no TopMetal2, and the chip may route TopMetal2 anywhere over
+it. Every other layer (Metal1 to TopMetal1) is the block's and is obstructed in the
+abstract. The SRAMs' array supply joins ``VDD`` inside the block.
 
-The static IR drop limit of 2% per rail at 1.25 times the virus power (1.6% at 1.0 times)
-applies to the block's own grid, measured from the taps. The chip's drop up to the taps
-comes on top of it, so the chip's budget for that part must be shared out with this one.
+On the virus workload the block draws 101.9 mW, about 85 mA on each rail. The current of
+each tap (``make tap-currents`` on the sign-off run's current files):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Taps fed through a stub (exact)
+     - Taps on the rail's outer bar
+   * - VDD
+     - south: 14.4, 18.1 and 14.8 mA
+     - north: 37.7 mA together
+   * - VSS
+     - north: 14.3, 16.8 and 13.8 mA
+     - south: 40.0 mA together
+
+A tap that reaches its rail's inner bar through a stub carries all its current through
+that stub, so the current files give it exactly. The three taps on a rail's own outer bar
+feed the bar directly, and the files cannot separate them, so their sum is given. The
+middle taps carry the most.
+
+The specification limits static drop to 2% per rail at 1.25 times the virus power. The
+drop of the chip's grid up to the taps and the block's own drop from the taps add, so the
+limit applies to their sum. The block's worst drop at the virus power is 2.83 mV on VDD
+(0.24%) and 2.57 mV on VSS (0.21%), 0.29% at 1.25 times. That leaves the chip 1.71% of
+the supply (20.5 mV) at 1.25 times the virus power for its own grid up to the taps. The
+block's grid was budgeted at 12 mV at 1.0 times (specification, Power grid and IR budget),
+so the chip team should not count on less than 1.0% of the supply being left to it if the
+block's layout changes.
 
 Clocks and resets
 -----------------
@@ -51,56 +120,123 @@ released inside the block through synchronizers, so the chip need not align thei
 with any clock. The clocks must run while a reset is asserted for at least four cycles of
 their own domain, so that the synchronizers and the handshake settle.
 
+The insertion delay from the clock pin to the registers, on extracted wires:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Slow (1.08 V, 125 C)
+     - Typical
+     - Fast (1.32 V, -40 C)
+   * - ``clk_smp``, mean at the port registers
+     - 2.96 ns
+     - 1.88 ns
+     - 1.28 ns
+   * - ``clk_smp``, earliest and latest of all 4,548 sinks
+     - 2.725 to 3.126 ns
+     - not measured
+     - not measured
+   * - ``reg_clk``, mean at the port registers
+     - 0.78 ns
+     - 0.51 ns
+     - 0.36 ns
+
+The mean arrivals are the sign-off run's figures, the spread of ``clk_smp`` comes from
+``make check-skew`` (0.401 ns at the slow corner, 0.243 ns at the fast one). The Liberty
+models give the same insertion delays as ``max_clock_tree_path`` and
+``min_clock_tree_path``. The chip balances its clock tree to the block's clock pins with
+them.
+
 After ``rst_smp_n`` the waveform memory is undefined: load it again before playback.
-
-Test
-----
-
-``test_mode`` high bypasses both reset synchronizers, and ``scan_en`` high shifts the
-eight scan chains (chains 0 to 6 on ``clk_smp``, chain 7 on ``reg_clk``) at up to 25 MHz.
-In normal operation both are held low. Memory BIST is started over the register port
-(``CTRL.BIST_START``) and runs at the ``clk_smp`` frequency.
 
 Timing at the ports
 -------------------
 
 Port budgets count from the mean clock arrival at the block's port registers. Every input
-is assumed driven by an ``sg13g2_buf_4`` and every output loaded with 20 fF.
+is assumed driven by an ``sg13g2_buf_4`` and every output loaded with 20 fF. The budget is
+the time the chip may take outside the block.
 
 .. list-table::
    :header-rows: 1
 
    * - Interface
      - Clock
+     - Modes
      - Budget outside the block
    * - Sample bus (output)
      - ``clk_smp``
+     - ``func``, ``mbist``
      - 3.5 ns
    * - Load stream (both directions)
      - ``clk_smp``
+     - ``func``, ``mbist``
      - 3.9 ns
    * - Trigger (input)
      - ``clk_smp``
+     - ``func``, ``mbist``
      - 4.8 ns
    * - Register port (both directions)
      - ``reg_clk``
+     - every mode
      - 16 ns
-   * - Scan chains 0 to 6 (shift mode)
-     - ``clk_smp``
+   * - Scan chains 0 to 6
+     - ``clk_smp`` at 25 MHz
+     - ``shift``
      - 4 ns
-   * - Scan chain 7 (shift mode)
+   * - Scan chain 7
      - ``reg_clk``
+     - ``shift``
      - 16 ns
 
-Trigger alignment
------------------
+The ``mbist`` mode times the same paths as ``func``. In ``shift`` only the scan ports and
+the register port are timed against a clock. The SDC of each mode, with these budgets
+resolved on the extracted block, is in the build folder after ``make views``.
 
-The first sample word of a stretch leaves exactly 14 ``clk_smp`` cycles after the edge that
-samples ``trig`` high, at every trigger. Two channels on separate chips that receive the same
-trigger edge in the same ``clk_smp`` cycle therefore stay aligned.
+Test
+----
 
-Hand-off views
---------------
+``test_mode`` high bypasses both reset synchronizers, and ``scan_en`` high shifts the
+scan chains at up to 25 MHz. In normal operation both are held low.
 
-The hand-off views (GDS, LEF abstract, Liberty timing models for each corner, netlist, SPEF
-and SDC) are not built yet. The README lists what is open.
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Ports
+     - Clock
+     - Length (flops)
+   * - 0 to 5
+     - ``scan_in[n]``, ``scan_out[n]``
+     - ``clk_smp``
+     - 645 each
+   * - 6
+     - ``scan_in[6]``, ``scan_out[6]``
+     - ``clk_smp``
+     - 646
+   * - 7
+     - ``scan_in[7]``, ``scan_out[7]``
+     - ``reg_clk``
+     - 69
+
+The shift simulation (``make check-scan``) flushed every chain on the routed netlist of
+run 08 with no mismatch.
+
+Memory BIST runs at the ``clk_smp`` frequency and is started over the register port:
+
+1. Stop playback and wait until ``STATUS.PLAYING`` is 0.
+2. Write ``CTRL.BIST_START``. ``load_ready`` falls, and the command is dropped (setting
+   ``ERROR``) if playback or a start is pending.
+3. Poll ``STATUS`` until ``BIST_DONE`` is 1, about 5,120 ``clk_smp`` cycles later.
+4. Read ``BIST_PASS``, and ``BIST_FAIL`` for the bank of any failure.
+5. Load the waveform again. Every sample of a bank that passed reads zero after BIST.
+
+Fill and density
+----------------
+
+The block carries filler cells in every free site, without decap cells (these break rule
+M1.b). It has no metal or Activ fill. The sign-off DRC ran the kit's main and extra rule
+decks on the block's GDS with no marker. The kit's density rules were not run on the
+block, since they need the fill that the chip adds for the whole die. The chip's fill
+must stay off the block's Metal1 to TopMetal1, or the chip must check the density of the
+filled block itself.
