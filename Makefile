@@ -201,14 +201,15 @@ check-floorplan: $(BUILD)/reports/floorplan_check.txt
 ci-flow: stitch check-constraints
 
 # ---------------------------------------------------------------------------
-# Four-state reset check of the RTL, and scan shift simulation. The shift
+# Four-state reset check of the RTL or a netlist, and scan shift simulation. The shift
 # runs on a netlist written from SCAN_ODB (the final database once there is
 # one), or on SCAN_NETLIST when that is given. Neither target rebuilds the
 # flow: the database is taken as it stands.
 
 .PHONY: check-reset-x check-scan
+# RESET_X_NETLIST names a gate netlist to check instead of the RTL
 check-reset-x:
-	bash tests/reset_x/run.sh $(BUILD)/reset_x $(RTL_FILES)
+	bash tests/reset_x/run.sh $(BUILD)/reset_x $(if $(RESET_X_NETLIST),--netlist $(RESET_X_NETLIST),$(RTL_FILES))
 
 SCAN_ODB ?= $(firstword $(wildcard $(BUILD)/final.odb) $(BUILD)/7_repair.odb)
 SCAN_CHAINS ?= $(BUILD)/reports/scan_chains.txt

@@ -43,7 +43,7 @@ step ir-maps make BUILD="$build" IR_DIR="$out/ir" IR_POWER= ir-map
 step ir-breakdown make BUILD="$build" IR_ODB="$build/final.odb" ir
 
 step scan-shift make BUILD="$build" SCAN_ODB="$build/final.odb" check-scan
-step reset-x make BUILD="$build" check-reset-x
+step reset-x make BUILD="$build" RESET_X_NETLIST="$build/final.v" check-reset-x
 step floorplan make BUILD="$build" check-floorplan
 step timing-model make BUILD="$build" check-timing-model
 

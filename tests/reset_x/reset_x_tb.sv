@@ -60,8 +60,14 @@ module reset_x_tb;
     samples++;
     // Each output on its own, because Icarus 13 can report a wide concatenation as
     // unknown after it has once held an X
+    // In a netlist the scan outputs follow the last flop of each chain, and a
+    // chain may end on a flop without reset, so they are left out there.
     if ($isunknown(smp_valid) || $isunknown(load_ready) || $isunknown(csr_ack) ||
-        $isunknown(smp_data) || $isunknown(csr_rdata) || $isunknown(scan_out)) begin
+        $isunknown(smp_data) || $isunknown(csr_rdata)
+`ifndef NETLIST
+        || $isunknown(scan_out)
+`endif
+        ) begin
       errors++;
       if (errors <= 10)
         $display("RESET-X FAIL at %0.3f ns (%s): smp_valid %b load_ready %b csr_ack %b smp_data %h csr_rdata %h scan_out %h",

@@ -1,10 +1,15 @@
 #!/usr/bin/env bash
-# Four-state reset check of the RTL in Icarus
-# usage: run.sh OUT_DIR RTL_FILE...
+# Four-state reset check in Icarus, of the RTL or of a gate netlist
+# usage: run.sh OUT_DIR RTL_FILE...   or   run.sh OUT_DIR --netlist NETLIST
 set -euo pipefail
 
 out=$1
 shift
+netlist=
+if [[ ${1:-} == --netlist ]]; then
+    netlist=${2:?check-reset-x: --netlist needs a file}
+    set -- "$netlist"
+fi
 if (($# == 0)); then
     echo "check-reset-x: no RTL files given" >&2
     exit 1
@@ -30,9 +35,24 @@ mkdir -p "$out"
 # clock gates as cells for the kit's models.
 read="read_slang tb/cells/sg13g2_slgcp_1.v ${models[2]} ${models[3]} $* --top orbitar_wrs"
 read+=" --blackboxed-module sg13g2_slgcp_1 --blackboxed-module RM_IHPSG13_1P_512x16_c2_bm_bist"
-timeout 300 yosys -q -l "$out/yosys.log" -p "$read; write_verilog -noattr $out/orbitar_wrs.v"
+# A netlist gets a small delay on every flop output, as in the scan shift
+# simulation: the kit's flops change Q in the clock's own time step, and a
+# flop behind a clock buffer would otherwise take its neighbour's new value.
+if [[ -n $netlist ]]; then
+    python3 -c "
+import sys
+sys.path.insert(0, '$here/../scan')
+from check_scan import delay_flop_outputs
+text = open('$netlist').read()
+open('$out/orbitar_wrs.v', 'w').write(delay_flop_outputs(text)[0])
+"
+else
+    timeout 300 yosys -q -l "$out/yosys.log" -p "$read; write_verilog -noattr $out/orbitar_wrs.v"
+fi
 
-timeout 300 iverilog -g2012 -o "$out/reset_x.vvp" -s reset_x_tb \
+defines=()
+[[ -n $netlist ]] && defines=(-DNETLIST)
+timeout 300 iverilog -g2012 "${defines[@]}" -o "$out/reset_x.vvp" -s reset_x_tb \
     "$here/reset_x_tb.sv" "$out/orbitar_wrs.v" "${models[@]}" >"$out/iverilog.log" 2>&1 || {
     grep -v "sorry: ifnone" "$out/iverilog.log" >&2
     echo "check-reset-x: compile failed" >&2
