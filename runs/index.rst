@@ -88,3 +88,12 @@ is the worst hold slack at the stage reached. Area is cells and macros.
      - 0
      - 0
      - 1,524,541
+   * - :doc:`09-timing-eco`
+     - 6e3412d build, then f748bf0 and b82d0d4
+     - ECO on a routed database
+     - -0.050
+     - -0.050
+     - +0.052 (fast)
+     - 0
+     - 0 (router)
+     - not measured
