@@ -388,9 +388,12 @@ $(VIEW_DIR)/orbitar_wrs_func_model.sdc: $(VIEW_DIR)/orbitar_wrs_func.sdc
 HANDOFF_VIEWS = $(VIEW_DIR)/orbitar_wrs.lef $(VIEW_DIR)/orbitar_wrs_pins.csv \
     $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/orbitar_wrs_$(corner).lib)
 
-# The virus IR maps come from make ir-map on a sign-off run's voltage files
 handoff: views
 	$(PYTHON) scripts/handoff.py --to handoff $(HANDOFF_VIEWS)
+
+# The virus IR maps, from make ir-map on a sign-off run's voltage files
+.PHONY: handoff-maps
+handoff-maps:
 	for rail in VDD VSS; do cp $(BUILD)/reports/ir_$$rail.png handoff/orbitar_wrs_ir_virus_$$rail.png || exit 1; done
 
 # Liberty models of the slow and fast corners against STA on the routed
