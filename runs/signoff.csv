@@ -1,0 +1,21 @@
+name,figure,value
+orbitar_wrs,bench_lanes,3
+orbitar_wrs,bench_samples_per_cycle,3
+orbitar_wrs,bench_trigger_latency_cycles,14
+orbitar_wrs,bench_virus_end_ns,70276.7
+orbitar_wrs,bench_virus_start_ns,52649.9
+orbitar_wrs,cell_area_um2,799593
+orbitar_wrs,core_area_um2,2.49106e+06
+orbitar_wrs,die_area_um2,2.91918e+06
+orbitar_wrs,excepted_endpoints,6750
+orbitar_wrs,exceptions,12
+orbitar_wrs,hold_slack_ns,0.064186
+orbitar_wrs,max_delays_ns,48.695
+orbitar_wrs,period_ns,8.695
+orbitar_wrs,power_mw,101.875
+orbitar_wrs,samples_per_lane_cycle,1
+orbitar_wrs,setup_slack_ns,0.164027
+orbitar_wrs,synth_cells,34747
+orbitar_wrs,timed_endpoints,33301
+orbitar_wrs,trigger_latency_spread_cycles,0
+orbitar_wrs,wire_length_um,2.4952e+06
