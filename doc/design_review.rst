@@ -37,8 +37,8 @@ the top-level testbench (``+test=NAME``) and the run records in ``runs/``.
        (14.4 mV at 1.0 times), and clock buffers sit everywhere.
      - high
      - The whole grid is budgeted to 13 mV at 1.0 times.
-     - Sign-off IR on the virus workload and the clock-cell drop script, run 06: 0.22% per
-       rail, 2.7 mV at the worst clock cell
+     - Sign-off IR on the virus workload and the clock-cell drop script, run 10: 0.24% per
+       rail at most, 2.83 mV at the worst clock cell
    * - 4
      - Two TopMetal1 edge bars per edge cannot both reach their straps and taps; Metal5
        jumpers cost 2 to 7 mV outside the budget.

@@ -4,7 +4,7 @@ Orbitar-WRS integration notes
 These notes are for the chip team that places ``orbitar_wrs`` between the channel's host
 DMA block (north) and the DAC serializer (south). The ports and registers are described in
 the interface document; the floorplan, clocks and grid in the specification. Figures come
-from run 08 (``runs/``) unless a line names another run.
+from run 10, the closing run (``runs/``), unless a line names another run.
 
 Hand-off set
 ------------
@@ -92,10 +92,10 @@ each tap (``make tap-currents`` on the sign-off run's current files):
      - Taps on the rail's outer bar
    * - VDD
      - south: 14.4, 18.1 and 14.8 mA
-     - north: 37.7 mA together
+     - north: 37.6 mA together
    * - VSS
      - north: 14.3, 16.8 and 13.8 mA
-     - south: 40.0 mA together
+     - south: 39.9 mA together
 
 A tap that reaches its rail's inner bar through a stub carries all its current through
 that stub, so the current files give it exactly. The three taps on a rail's own outer bar
@@ -120,33 +120,31 @@ released inside the block through synchronizers, so the chip need not align thei
 with any clock. The clocks must run while a reset is asserted for at least four cycles of
 their own domain, so that the synchronizers and the handshake settle.
 
-The insertion delay from the clock pin to the registers, on extracted wires:
+The insertion delay from the clock pin to the registers, on extracted wires, as the
+Liberty models give it (``min_clock_tree_path`` to ``max_clock_tree_path``, without the
+clock port's driving cell):
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
      - Slow (1.08 V, 125 C)
-     - Typical
+     - Typical (1.20 V, 25 C)
      - Fast (1.32 V, -40 C)
-   * - ``clk_smp``, mean at the port registers
-     - 2.96 ns
-     - 1.88 ns
-     - 1.28 ns
-   * - ``clk_smp``, earliest and latest of all 4,548 sinks
-     - 2.725 to 3.126 ns
-     - not measured
-     - not measured
-   * - ``reg_clk``, mean at the port registers
-     - 0.78 ns
-     - 0.51 ns
-     - 0.36 ns
+   * - ``clk_smp``
+     - 2.63 to 3.15 ns
+     - 1.67 to 2.06 ns
+     - 1.13 to 1.42 ns
+   * - ``reg_clk``
+     - 0.53 to 0.56 ns
+     - 0.37 to 0.40 ns
+     - 0.27 to 0.30 ns
 
-The mean arrivals are the sign-off run's figures, the spread of ``clk_smp`` comes from
-``make check-skew`` (0.401 ns at the slow corner, 0.243 ns at the fast one). The Liberty
-models give the same insertion delays as ``max_clock_tree_path`` and
-``min_clock_tree_path``. The chip balances its clock tree to the block's clock pins with
-them.
+With an ``sg13g2_buf_4`` driving the clock pin, the sign-off run measured a mean arrival at
+the port registers of 2.96, 1.88 and 1.28 ns for ``clk_smp`` and 0.77, 0.50 and 0.35 ns
+for ``reg_clk`` at the three corners. ``make check-skew`` puts the 4,548 ``clk_smp``
+sinks within 0.402 ns of each other at the slow corner (0.244 ns at the fast corner). The
+chip balances its clock tree to the block's clock pins with the Liberty figures.
 
 After ``rst_smp_n`` the waveform memory is undefined: load it again before playback.
 
@@ -219,8 +217,8 @@ scan chains at up to 25 MHz. In normal operation both are held low.
      - ``reg_clk``
      - 69
 
-The shift simulation (``make check-scan``) flushed every chain on the routed netlist of
-run 08 with no mismatch.
+The shift simulation (``make check-scan``) flushed every chain on the routed netlist with
+no mismatch.
 
 Memory BIST runs at the ``clk_smp`` frequency and is started over the register port:
 

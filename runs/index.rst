@@ -97,3 +97,12 @@ is the worst hold slack at the stage reached. Area is cells and macros.
      - 0
      - 0 (router)
      - not measured
+   * - :doc:`10-closing-run`
+     - f748bf0 to 44ba8e3
+     - GDS, full sign-off, SIGNOFF PASS
+     - +0.164
+     - 0
+     - +0.064 (fast)
+     - 0
+     - 0
+     - 1,524,542

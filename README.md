@@ -9,39 +9,43 @@ strip of 3.42 x 0.85 mm.
 
 ![Layout of orbitar_wrs](doc/layout.png)
 
-The routed block of run 06, drawn by `scripts/layout_image.py` from its GDS: the sixteen
+The routed block of run 10, drawn by `scripts/layout_image.py` from its GDS: the sixteen
 SRAM banks in four groups along the long edges, the logic band between them, the
-TopMetal1 straps and the edge bars. The virus IR maps of both rails are in `doc/ir/`.
+TopMetal1 straps and the edge bars. The virus IR maps of both rails are in `handoff/`.
 
-**Status: not signed off.** The RTL is frozen. The block has been taken to GDS twice and
-through every check of the sign-off command (runs 05 and 06). Run 06, on the frozen
-outline and the final grid design, failed on setup of the SRAM read path, fast-corner hold
-of 18 paths, the slew of two clock pins, a supply short and slit markers in the new edge
-bars, and the record. The short and the slit markers are mended in the grid script, and
-the SRAM clock pins now hang on the register tree (run 07: skew 0.403 ns and setup
-+0.060 ns at the clock-tree stage), but neither change has been through sign-off yet.
-Every open item stands in `signoff/pending` with its figure.
+**Status: signed off.** Run 10, `make signoff` on the closing build at commit 44ba8e3,
+ended in SIGNOFF PASS with 30 checks passed in every mode and corner, and the project's
+own ten checks passed on the same build. That build began as a clean clone of f748bf0 and
+was brought forward before its ECO stage ran; no flow file changed after that (the run
+record gives the detail). `signoff/pending` lists nothing. The hand-off set for the chip
+team is in `handoff/`, described in the integration notes.
 
 ## Targets and results
 
-Figures from run 06 (`make signoff` on commit ba1cd52) unless the row says otherwise.
+Figures from run 10 (`runs/10-closing-run.rst`) unless the row says otherwise.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
-| Static IR drop per rail, 1.25 times virus power | 2% (1.6% at 1.0 times) | VDD 0.22%, VSS 0.22% (2.62, 2.66 mV) at 103.2 mW | met |
-| Drop at any clock-tree cell, same load | 1.5% (1.2%, 14.4 mV at 1.0 times) | 2.62 mV VDD, 2.66 mV VSS over 1,661 cells | met |
-| Setup, 1.08 V 125 C with OCV, func and mbist | slack >= 0 | -0.125 ns, 6 SRAM read paths | open |
-| Setup, shift | slack >= 0 | +22.19 ns | met |
-| Hold, slow and typical | slack >= 0 | +0.091 ns, +0.022 ns | met |
-| Hold, fast | slack >= 0 | -0.109 ns, 18 endpoints | open |
-| Skew within `clk_smp`, SRAM clock pins included | 0.6 ns | 0.924 ns slow, 0.491 ns fast (`make check-skew`) | open |
+| Static IR drop per rail, 1.25 times virus power | 2% (1.6% at 1.0 times) | VDD 0.24%, VSS 0.21% (2.83, 2.57 mV) at 101.9 mW | met |
+| Drop at any clock-tree cell, same load | 1.5% (1.2%, 14.4 mV at 1.0 times) | 2.83 mV VDD, 2.56 mV VSS (`make check-clock-drop`) | met |
+| Setup, 1.08 V 125 C with OCV, func and mbist | slack >= 0 | +0.164 ns | met |
+| Setup, shift | slack >= 0 | +21.92 ns | met |
+| Hold, every mode, slow / typical / fast | slack >= 0 | +0.269 / +0.151 / +0.064 ns | met |
+| Clock pin slew, typical | 150 ps | 74.5 ps | met |
+| Skew within `clk_smp`, SRAM clock pins included | 0.6 ns | 0.402 ns slow, 0.244 ns fast (`make check-skew`) | met |
+| SRAM capture flop to its `A_DOUT` pin | 50 um | 25.1 um worst (`make check-floorplan`) | met |
 | Port budgets, uncertainty, derates, drivers, loads | the specification's | `sdc`, `constrained`, `exceptions` pass | met |
 | Throughput | one sample per lane per cycle | 3.0 samples per cycle at 3 lanes | met |
 | Trigger to first sample | at most 18 cycles, the same every time | 14 cycles at every trigger | met |
 | Cells | about 32,000 (ceiling 64,000) | 34,747 after synthesis | met |
-| Starting utilization | 52% | 52% at the floorplan, 61.8% routed | met |
-| DRC, LVS | clean | 140 slit markers, one supply short (mended, not rerun) | open |
+| Starting utilization | 52% | 52% at the floorplan, 61.2% routed | met |
+| DRC, LVS | clean | 0 markers (main and extra rules), clean | met |
+| Scan shift, four-state reset, on the routed netlist | no mismatch, no unknown output | 8 chains, 0 mismatches; 325 samples, none unknown | met |
+| Timing models against the routed block | 2% or 10 ps | worst 1.45 ps (`make check-timing-model`) | met |
 | Bench, gate simulation, coverage, mutants, equivalence | pass | pass; lines 99.5%, branches 98.0%, mutants 29 of 30 and 18 of 20 | met |
+
+Not run: the kit's density rules, since the block carries no metal fill (integration
+notes, Fill and density).
 
 ## RTL freeze
 
@@ -69,8 +73,10 @@ place.
 |---|---|
 | `make ci` | The test command, run by `.ci/run`: model tests, case files against their generator, `signoff --only lock,design,bench,coverage,mutants`, the flow through placement with its constraint checks, the floorplan check, and `signoff --early` on the placed database |
 | `make flow` | Synthesis through detailed placement, timing per mode, the floorplan check |
-| `make signoff` | The whole flow to GDS, `signoff run` in every mode and corner, then the project's own checks: skew, clock-cell drop, IR maps and per-layer breakdown, scan shift, four-state reset, floorplan, and the hand-off views |
-| `make views` | LEF abstract, Liberty for the slow, typical and fast corners, SPEF, netlist and SDC of the final block |
+| `make signoff` | The whole flow to GDS, the hand-off views, `signoff run` in every mode and corner, then the project's own checks: skew, clock-cell drop, IR maps and per-layer breakdown, scan shift and four-state reset on the routed netlist, floorplan, and the timing models against the routed block |
+| `make views` | LEF abstract with antenna values, Liberty for the slow, typical and fast corners, SPEF per corner, netlists, GDS, SDC of each mode and the pin order, of the final block |
+| `make handoff`, `make handoff-maps` | Copy the views and the virus IR maps that the chip team receives into `handoff/` |
+| `make eco` | The timing ECO stage on the routed database, part of the flow |
 | `python3 model/gen_cases.py` | Regenerates the testbench's command scripts and expected words |
 
 `build/` holds every result. Point it at a large disk by hand (it is a link on the
@@ -96,4 +102,5 @@ development machines) or let `make` create it.
 | `tests/cases/` | Generated command scripts and expected output words |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, settings by stage, SDC by mode |
 | `scripts/` | Content stamps for make, floorplan and constraint checks, CI steps |
-| `signoff/` | Sign-off configuration and the locked limits |
+| `signoff/` | Sign-off configuration, the locked limits and the pending list |
+| `handoff/` | Generated hand-off set: LEF abstract, Liberty models, pin order, virus IR maps |
