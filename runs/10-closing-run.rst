@@ -93,5 +93,5 @@ IR_POWER_MW=101.9``) for the hand-off set.
      - 0, clean
 
 Not run on this build: the kit's density rules, since the block carries no metal fill.
-This run was not one clean checkout from start to end, as described above. A ``make
-signoff`` from a clean checkout of commit 44ba8e3 was started after it, as run 11.
+This run was not one clean checkout from start to end, as described above. Run 11 is
+``make signoff`` from a clean checkout of commit 44ba8e3.

@@ -106,3 +106,12 @@ is the worst hold slack at the stage reached. Area is cells and macros.
      - 0
      - 0
      - 1,524,542
+   * - :doc:`11-release-run`
+     - 44ba8e3, clean checkout
+     - GDS, sign-off without a verdict (DRC and own checks unfinished)
+     - +0.164
+     - 0
+     - +0.064 (fast)
+     - 0
+     - not finished
+     - 1,524,542

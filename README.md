@@ -20,6 +20,13 @@ was brought forward before its ECO stage ran; no flow file changed after that (t
 record gives the detail). `signoff/pending` lists nothing. The hand-off set for the chip
 team is in `handoff/`, described in the integration notes.
 
+Release 1.0 is commit 44ba8e3 with the hand-off maps and records that follow it.
+`signoff run signoff/orbitar_wrs.toml --release` on run 10's build passed with 30 checks
+(a release of this size leaves out the kit's extra DRC rules, which run 10 ran clean).
+Run 11, `make signoff` from a clean checkout of 44ba8e3, reproduced run 10's flow, figures
+and views exactly and passed 27 checks, but its DRC and the own checks had not finished
+when its record was written, so it has no verdict.
+
 ## Targets and results
 
 Figures from run 10 (`runs/10-closing-run.rst`) unless the row says otherwise.
