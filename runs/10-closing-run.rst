@@ -7,8 +7,9 @@ detailed routing, the clone was then brought forward to b82d0d4 (the ECO's upsiz
 before the ECO stage ran, and the views, the hand-off set and the sign-off record were made
 on it. The stages up to routing gave exactly the figures of run 08. ``make signoff`` then
 ran on the clone at commit 44ba8e3, where the committed hand-off set and ``runs/signoff.csv``
-are this build's. No flow file changed between f748bf0 and 44ba8e3 apart from
-``flow/eco.tcl``, which changed before its stage ran.
+are this build's. Between f748bf0 and 44ba8e3 the flow changed only in ``flow/eco.tcl``,
+before its stage ran. The other changes were outside the flow's stages: the four-state
+reset check's netlist option and the make targets that copy the hand-off set.
 
 The ECO stage found one pin over a limit on the extracted wires, the flop that run 08 had
 left at 300.3 fF, and took that flop to ``sg13g2_sdfrbpq_2``:
