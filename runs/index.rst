@@ -108,10 +108,10 @@ is the worst hold slack at the stage reached. Area is cells and macros.
      - 1,524,542
    * - :doc:`11-release-run`
      - 44ba8e3, clean checkout
-     - GDS, sign-off without a verdict (DRC and own checks unfinished)
+     - GDS, sign-off stopped with its session before DRC and own checks, no verdict
      - +0.164
      - 0
      - +0.064 (fast)
      - 0
-     - not finished
+     - not run to the end
      - 1,524,542

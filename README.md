@@ -20,16 +20,21 @@ was brought forward before its ECO stage ran; no flow file changed after that (t
 record gives the detail). `signoff/pending` lists nothing. The hand-off set for the chip
 team is in `handoff/`, described in the integration notes.
 
-Release 1.0 is commit 44ba8e3 with the hand-off maps and records that follow it.
-`signoff run signoff/orbitar_wrs.toml --release` on run 10's build passed with 30 checks
-(a release of this size leaves out the kit's extra DRC rules, which run 10 ran clean).
-Run 11, `make signoff` from a clean checkout of 44ba8e3, reproduced run 10's flow, figures
-and views exactly and passed 27 checks, but its DRC and the own checks had not finished
-when its record was written, so it has no verdict.
+Release 1.0 is the commit tagged `v1.0`. Its RTL, flow, constraints and hand-off files are
+those of run 10 (commit 44ba8e3); the commits between that one and the tag add only
+documents, run records, and the layout picture and virus IR maps drawn from run 10. `signoff run signoff/orbitar_wrs.toml --release` on run 10's
+build passed with 30 checks (a release of this size leaves out the kit's extra DRC rules,
+which run 10 ran clean). The release run, `make signoff` from a clean checkout of the
+tagged commit with an empty build folder, is recorded in `runs/` in the commit after the
+tag. Run 11, the same from a clean checkout of 44ba8e3, reproduced run 10's flow, figures
+and views exactly and passed 27 checks, but it was stopped with its session before its DRC
+and the own checks ended, so it has no verdict.
 
 ## Targets and results
 
-Figures from run 10 (`runs/10-closing-run.rst`) unless the row says otherwise.
+Every figure below is from run 10 (`runs/10-closing-run.rst`): `make signoff` on the
+closing build at commit 44ba8e3, whose flow files equal those of `v1.0`. The throughput,
+latency and cell rows come from the same run's bench and synthesis.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
@@ -51,8 +56,20 @@ Figures from run 10 (`runs/10-closing-run.rst`) unless the row says otherwise.
 | Timing models against the routed block | 2% or 10 ps | worst 1.45 ps (`make check-timing-model`) | met |
 | Bench, gate simulation, coverage, mutants, equivalence | pass | pass; lines 99.5%, branches 98.0%, mutants 29 of 30 and 18 of 20 | met |
 
-Not run: the kit's density rules, since the block carries no metal fill (integration
-notes, Fill and density).
+## Open items
+
+- Density: the kit's density rules were not run, since the block carries no metal fill;
+  the chip's fill covers it (integration notes, Fill and density).
+- Tap currents: the sign-off's current files hold magnitudes only, so the three taps on
+  each rail's own outer bar are given as one sum (`make tap-currents`); the stub-fed taps
+  are given one by one.
+- The flow does not run repair_design after routing: it counts antenna diodes as fanout
+  (19 nets over 8), which the sign-off does not. The ECO upsizes the worst driver instead.
+- OpenSTA's list of capacitance violators left out a pin 0.3 fF over its limit; the ECO
+  reads the worst pin from the verbose report.
+- Repeated code: the detailed-route and antenna loop stands in both `flow/route.tcl` and
+  `flow/eco.tcl`, and the CSV reading in `scripts/tap_currents.py` repeats that of
+  `scripts/ir_voltage.py`.
 
 ## RTL freeze
 
