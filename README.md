@@ -22,7 +22,8 @@ team is in `handoff/`, described in the integration notes.
 
 Release 1.0 is the commit tagged `v1.0`. Its RTL, flow, constraints and hand-off files are
 those of run 10 (commit 44ba8e3); the commits between that one and the tag add only
-documents, run records, and the layout picture and virus IR maps drawn from run 10. `signoff run signoff/orbitar_wrs.toml --release` on run 10's
+documents, run records, the layout picture and virus IR maps drawn from run 10, and a
+virtual environment for the test command's Python packages in `.ci/run`. `signoff run signoff/orbitar_wrs.toml --release` on run 10's
 build passed with 30 checks (a release of this size leaves out the kit's extra DRC rules,
 which run 10 ran clean). The release run, `make signoff` from a clean checkout of the
 tagged commit with an empty build folder, is recorded in `runs/` in the commit after the
