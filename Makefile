@@ -246,6 +246,19 @@ clean-flow:
 	rm -rf $(BUILD)
 
 # ---------------------------------------------------------------------------
+# Antenna rules with drivers left out, as a chip that joins the block only on
+# a higher metal may check them (scripts/antenna_strict.py); a probe outside
+# make signoff, about ten minutes on the final GDS
+
+ANTENNA_GDS ?= $(BUILD)/final.gds
+
+.PHONY: check-antenna-strict
+check-antenna-strict:
+	$(PYTHON) scripts/antenna_strict.py --gds $(ANTENNA_GDS) --top orbitar_wrs \
+	    --work $(BUILD)/antenna_strict --report $(BUILD)/reports/antenna_strict.txt \
+	    --threads $(THREADS)
+
+# ---------------------------------------------------------------------------
 # Clock skew over every clk_smp sink, SRAM clock pins included, at the slow
 # and fast corners. SKEW_ODB names the database; SKEW_SPEF_<corner> may name
 # extracted parasitics, else they are estimated from the placement.
