@@ -229,6 +229,23 @@ Memory BIST runs at the ``clk_smp`` frequency and is started over the register p
 4. Read ``BIST_PASS``, and ``BIST_FAIL`` for the bank of any failure.
 5. Load the waveform again. Every sample of a bank that passed reads zero after BIST.
 
+Antennas
+--------
+
+The abstract gives every input pin the gate area behind it and every output pin the
+diffusion area of its driver, so that the chip's router can check and repair the nets
+that cross the block's edge. Inside the block, the sign-off's antenna check
+(``check_antennas`` on the routed wires) passes (run 10), and the kit's antenna deck
+finds no marker in the GDS of run 11 (the same flow as run 10).
+
+The kit's deck counts the diffusion of a net's driver as protection. A stricter copy that
+counts only diodes (``make check-antenna-strict``, not part of ``make signoff``) finds one
+net over its ratio in the GDS of run 11 (the same flow as run 10): ``_01193_``, from
+``_48095_/Y`` to the D pin of ``g_lane[2].u_interp.diff1[15]_reg``, at a cumulative ratio
+of 200.10 against 200 (197.4 of it on Metal3). Its driver joins the net on the same metals
+as the gate, so the driver's diffusion is on the net while those metals are etched; the
+net was not repaired in release 1.0. No input port's net is among the markers.
+
 Fill and density
 ----------------
 

@@ -68,6 +68,11 @@ latency and cell rows come from the same run's bench and synthesis.
   (19 nets over 8), which the sign-off does not. The ECO upsizes the worst driver instead.
 - OpenSTA's list of capacitance violators left out a pin 0.3 fF over its limit; the ECO
   reads the worst pin from the verbose report.
+- Antennas with drivers left out (`make check-antenna-strict`, outside `make signoff`):
+  one net, `_01193_` into `g_lane[2].u_interp.diff1[15]_reg/D`, stands at a cumulative
+  ratio of 200.10 against 200 in run 11's GDS. Its driver joins it on the same metals, so
+  the kit's deck and the sign-off pass it; it was not repaired (integration notes,
+  Antennas).
 - Repeated code: the detailed-route and antenna loop stands in both `flow/route.tcl` and
   `flow/eco.tcl`, and the CSV reading in `scripts/tap_currents.py` repeats that of
   `scripts/ir_voltage.py`.
@@ -102,6 +107,7 @@ place.
 | `make views` | LEF abstract with antenna values, Liberty for the slow, typical and fast corners, SPEF per corner, netlists, GDS, SDC of each mode and the pin order, of the final block |
 | `make handoff`, `make handoff-maps` | Copy the views and the virus IR maps that the chip team receives into `handoff/` |
 | `make eco` | The timing ECO stage on the routed database, part of the flow |
+| `make check-antenna-strict` | The kit's antenna rules with drivers left out, on the final GDS: a probe outside `make signoff` (about ten minutes) |
 | `python3 model/gen_cases.py` | Regenerates the testbench's command scripts and expected words |
 
 `build/` holds every result. Point it at a large disk by hand (it is a link on the
