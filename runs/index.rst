@@ -115,3 +115,12 @@ is the worst hold slack at the stage reached. Area is cells and macros.
      - 0
      - not run to the end
      - 1,524,542
+   * - :doc:`12-release-run`
+     - 1f0cf40 (``v1.0``), clean checkout
+     - GDS, full sign-off, SIGNOFF PASS
+     - +0.164
+     - 0
+     - +0.064 (fast)
+     - 0
+     - 0
+     - 1,524,542

@@ -20,22 +20,25 @@ was brought forward before its ECO stage ran; no flow file changed after that (t
 record gives the detail). `signoff/pending` lists nothing. The hand-off set for the chip
 team is in `handoff/`, described in the integration notes.
 
-Release 1.0 is the commit tagged `v1.0`. Its RTL, flow, constraints and hand-off files are
-those of run 10 (commit 44ba8e3); the commits between that one and the tag add only
+Release 1.0 is commit 1f0cf40, tagged `v1.0`. Its RTL, flow, constraints and hand-off
+files are those of run 10 (commit 44ba8e3); the commits between the two add only
 documents, run records, the layout picture and virus IR maps drawn from run 10, and a
-virtual environment for the test command's Python packages in `.ci/run`. `signoff run signoff/orbitar_wrs.toml --release` on run 10's
+virtual environment for the test command's Python packages in `.ci/run`. Run 12, `make
+signoff` from a clean checkout of `v1.0` with an empty build folder, ended in SIGNOFF PASS
+with 30 checks, and the own ten checks passed; it rebuilt the hand-off files byte for byte
+and measured every figure of the table below again with the same result
+(`runs/12-release-run.rst`). `signoff run signoff/orbitar_wrs.toml --release` on run 10's
 build passed with 30 checks (a release of this size leaves out the kit's extra DRC rules,
-which run 10 ran clean). The release run, `make signoff` from a clean checkout of the
-tagged commit with an empty build folder, is recorded in `runs/` in the commit after the
-tag. Run 11, the same from a clean checkout of 44ba8e3, reproduced run 10's flow, figures
-and views exactly and passed 27 checks, but it was stopped with its session before its DRC
-and the own checks ended, so it has no verdict.
+which runs 10 and 12 ran clean). Run 11, the same as run 12 from a clean checkout of
+44ba8e3, was stopped with its session before its DRC and own checks ended and has no
+verdict. Commits after the tag add the antenna probe below and documents.
 
 ## Targets and results
 
 Every figure below is from run 10 (`runs/10-closing-run.rst`): `make signoff` on the
-closing build at commit 44ba8e3, whose flow files equal those of `v1.0`. The throughput,
-latency and cell rows come from the same run's bench and synthesis.
+closing build at commit 44ba8e3, whose flow files equal those of `v1.0`. Run 12 at
+1f0cf40 (`v1.0`) gave each of them again. The throughput, latency and cell rows come from
+the same runs' bench and synthesis.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
@@ -70,7 +73,7 @@ latency and cell rows come from the same run's bench and synthesis.
   reads the worst pin from the verbose report.
 - Antennas with drivers left out (`make check-antenna-strict`, outside `make signoff`):
   one net, `_01193_` into `g_lane[2].u_interp.diff1[15]_reg/D`, stands at a cumulative
-  ratio of 200.10 against 200 in run 11's GDS. Its driver joins it on the same metals, so
+  ratio of 200.10 against 200 in the GDS of runs 11 and 12. Its driver joins it on the same metals, so
   the kit's deck and the sign-off pass it; it was not repaired (integration notes,
   Antennas).
 - Repeated code: the detailed-route and antenna loop stands in both `flow/route.tcl` and
