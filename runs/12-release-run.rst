@@ -128,6 +128,11 @@ Every figure of the README's table of targets was measured again and is equal to
 Other runs on this build
 ------------------------
 
+- ``signoff run signoff/orbitar_wrs.toml --release`` on this build, in its own output
+  folder: SIGNOFF PASS, 30 checks passed (lock, frozen, levels and faults not
+  applicable). A release of over 10,000 cells leaves out the kit's extra DRC rules, which
+  the ordinary run above ran clean.
+
 - ``make check-antenna-strict`` (the kit's antenna rules with drivers left out) on this
   run's GDS: one net over its ratio, ``_01193_`` into
   ``g_lane[2].u_interp.diff1[15]_reg/D``, at 200.10 against 200, as on run 11's GDS. The

@@ -27,9 +27,9 @@ virtual environment for the test command's Python packages in `.ci/run`. Run 12,
 signoff` from a clean checkout of `v1.0` with an empty build folder, ended in SIGNOFF PASS
 with 30 checks, and the own ten checks passed; it rebuilt the hand-off files byte for byte
 and measured every figure of the table below again with the same result
-(`runs/12-release-run.rst`). `signoff run signoff/orbitar_wrs.toml --release` on run 10's
-build passed with 30 checks (a release of this size leaves out the kit's extra DRC rules,
-which runs 10 and 12 ran clean). Run 11, the same as run 12 from a clean checkout of
+(`runs/12-release-run.rst`). `signoff run signoff/orbitar_wrs.toml --release` passed with 30 checks on
+run 10's build and again on run 12's (a release of this size leaves out the kit's extra
+DRC rules, which the ordinary sign-off of runs 10 and 12 ran clean). Run 11, the same as run 12 from a clean checkout of
 44ba8e3, was stopped with its session before its DRC and own checks ended and has no
 verdict. Commits after the tag add the antenna probe below and documents.
 
