@@ -137,6 +137,9 @@ Other runs on this build
   run's GDS: one net over its ratio, ``_01193_`` into
   ``g_lane[2].u_interp.diff1[15]_reg/D``, at 200.10 against 200, as on run 11's GDS. The
   kit's own antenna deck found no marker on run 11's GDS.
-- The test command (``.ci/run``) on a clean clone of commit 9f162fb, whose ``.ci/run``
+- The test command (``.ci/run``) on a clean clone of commit 882bedb (the record's first
+  commit after the tag, with the antenna probe added), the usual Python first on the path
+  and an empty home folder: 6 steps passed.
+- The test command on a clean clone of commit 9f162fb, whose ``.ci/run``
   and flow equal the release's, with a system Python 3.13 that refuses user packages
   first on the path and an empty home folder: 6 steps passed.
