@@ -3,7 +3,7 @@
 import argparse
 from pathlib import Path
 
-from ir_voltage import drops_mv, read_points, setting, virus_scale
+from ir_voltage import drops_mv, finish, read_points, setting, virus_scale
 
 
 def main():
@@ -51,12 +51,7 @@ def main():
                      f"({cells.get(name, '')}) {drop:.2f} mV, {len(over)} over the limit, {len(missing)} missing"
                      + (f", scaled by {scale:.4f} to the virus power" if arguments.power_file else ""))
 
-    text = "\n".join(lines) + "\n"
-    print(text, end="")
-    if arguments.report:
-        Path(arguments.report).write_text(text)
-    if failures:
-        raise SystemExit(f"check_clock_drop.py: {failures} clock-tree cells fail")
+    finish(lines, arguments.report, failures, f"check_clock_drop.py: {failures} clock-tree cells fail")
 
 
 if __name__ == "__main__":

@@ -4,23 +4,7 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 build=${BUILD:-build/orbitar_wrs}
-passed=0
-failed=0
-failures=()
-
-step() {
-    local name=$1
-    shift
-    echo "=== $name: $*"
-    if "$@"; then
-        passed=$((passed + 1))
-        echo "=== $name: passed"
-    else
-        failed=$((failed + 1))
-        failures+=("$name")
-        echo "=== $name: FAILED"
-    fi
-}
+source scripts/steps.sh
 
 step model-tests python3 -m pytest -q model
 step case-files python3 model/gen_cases.py --check
@@ -29,8 +13,4 @@ step flow-placement make BUILD="$build" ci-flow
 step floorplan-check make BUILD="$build" check-floorplan
 step signoff-early signoff run signoff/orbitar_wrs.toml --early "$build/7_repair.odb" --out build/signoff-early
 
-if ((failed > 0)); then
-    echo "failed steps: ${failures[*]}"
-fi
-echo "ci: $passed passed, $failed failed"
-((failed == 0))
+steps_summary ci

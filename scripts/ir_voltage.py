@@ -15,26 +15,35 @@ def setting(name):
     return float(match.group(1))
 
 
-def read_points(path):
-    """Rows of a voltage file as (instance, terminal, x, y, volts)."""
+def read_table(path, header, parse, what):
+    """Rows of a CSV file of analyze_power_grid whose first line is header, each
+    converted by parse; stops on a missing file, another header, a row that
+    parse cannot convert, or no rows."""
     path = Path(path)
     if not path.is_file():
         raise SystemExit(f"{path} is missing")
-    points = []
+    table = []
     with path.open(newline="") as handle:
         rows = csv.reader(handle)
-        header = next(rows, None)
-        if header != HEADER:
-            raise SystemExit(f"{path}: unexpected header {header}")
+        found = next(rows, None)
+        if found != header:
+            raise SystemExit(f"{path}: unexpected header {found}")
         for number, row in enumerate(rows, start=2):
             try:
-                instance, terminal, _, x, y, volts = row
-                points.append((instance, terminal, float(x), float(y), float(volts)))
+                table.append(parse(row))
             except ValueError:
                 raise SystemExit(f"{path}:{number}: unparsed line {row}")
-    if not points:
-        raise SystemExit(f"{path} holds no points")
-    return points
+    if not table:
+        raise SystemExit(f"{path} holds no {what}")
+    return table
+
+
+def read_points(path):
+    """Rows of a voltage file as (instance, terminal, x, y, volts)."""
+    def parse(row):
+        instance, terminal, _, x, y, volts = row
+        return (instance, terminal, float(x), float(y), float(volts))
+    return read_table(path, HEADER, parse, "points")
 
 
 def drops_mv(points, supply):
@@ -59,3 +68,14 @@ def virus_scale(power_file, rail):
     if "virus" not in values or rail not in values:
         raise SystemExit(f"{path} gives no virus power or no power for {rail}")
     return values["virus"] / values[rail]
+
+
+def finish(lines, report, failures, message):
+    """Print the report's lines, write them to report if it is named, and stop
+    with message if any failure was counted."""
+    text = "\n".join(lines) + "\n"
+    print(text, end="")
+    if report:
+        Path(report).write_text(text)
+    if failures:
+        raise SystemExit(message)

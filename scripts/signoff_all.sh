@@ -6,23 +6,7 @@ cd "$(dirname "$0")/.."
 
 build=$1
 out=$2
-passed=0
-failed=0
-failures=()
-
-step() {
-    local name=$1
-    shift
-    echo "=== $name: $*"
-    if "$@"; then
-        passed=$((passed + 1))
-        echo "=== $name: passed"
-    else
-        failed=$((failed + 1))
-        failures+=("$name")
-        echo "=== $name: FAILED"
-    fi
-}
+source scripts/steps.sh
 
 # The views come first, since the sign-off run holds the committed hand-off
 # set to them
@@ -47,8 +31,4 @@ step reset-x make BUILD="$build" RESET_X_NETLIST="$build/final.v" check-reset-x
 step floorplan make BUILD="$build" check-floorplan
 step timing-model make BUILD="$build" check-timing-model
 
-if ((failed > 0)); then
-    echo "failed steps: ${failures[*]}"
-fi
-echo "signoff: $passed passed, $failed failed"
-((failed == 0))
+steps_summary signoff

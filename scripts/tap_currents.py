@@ -1,36 +1,22 @@
 #!/usr/bin/env python3
 """Current in each supply tap from the current files of a sign-off IR run."""
 import argparse
-import csv
 import re
 import tomllib
 from pathlib import Path
 
-from ir_voltage import SETTINGS, setting
+from ir_voltage import SETTINGS, finish, read_table, setting
 
 CURRENT_HEADER = ["Node0 Layer", "Node0 X location", "Node0 Y location",
                   "Node1 Layer", "Node1 X location", "Node1 Y location", "Current"]
 
 
 def read_segments(path):
-    path = Path(path)
-    if not path.is_file():
-        raise SystemExit(f"{path} is missing")
-    segments = []
-    with path.open(newline="") as handle:
-        rows = csv.reader(handle)
-        header = next(rows, None)
-        if header != CURRENT_HEADER:
-            raise SystemExit(f"{path}: unexpected header {header}")
-        for number, row in enumerate(rows, start=2):
-            try:
-                layer0, x0, y0, layer1, x1, y1, amps = row
-                segments.append((layer0, float(x0), float(y0), layer1, float(x1), float(y1), float(amps)))
-            except ValueError:
-                raise SystemExit(f"{path}:{number}: unparsed line {row}")
-    if not segments:
-        raise SystemExit(f"{path} holds no segments")
-    return segments
+    """Rows of a current file as (layer0, x0, y0, layer1, x1, y1, amps)."""
+    def parse(row):
+        layer0, x0, y0, layer1, x1, y1, amps = row
+        return (layer0, float(x0), float(y0), layer1, float(x1), float(y1), float(amps))
+    return read_table(path, CURRENT_HEADER, parse, "segments")
 
 
 def outer_rails():
@@ -91,12 +77,7 @@ def main():
         for edge, x in shared:
             lines.append(f"{rail:5} {edge:6} {x:9.2f} {'outer bar':12} {rest / len(shared):13.2f}  (a third of the rest)")
 
-    text = "\n".join(lines) + "\n"
-    print(text, end="")
-    if arguments.report:
-        Path(arguments.report).write_text(text)
-    if failures:
-        raise SystemExit(f"tap_currents.py: {failures} taps or rails fail")
+    finish(lines, arguments.report, failures, f"tap_currents.py: {failures} taps or rails fail")
 
 
 if __name__ == "__main__":

@@ -77,8 +77,7 @@ the same runs' bench and synthesis.
   the kit's deck and the sign-off pass it; it was not repaired (integration notes,
   Antennas).
 - Repeated code: the detailed-route and antenna loop stands in both `flow/route.tcl` and
-  `flow/eco.tcl`, and the CSV reading in `scripts/tap_currents.py` repeats that of
-  `scripts/ir_voltage.py`.
+  `flow/eco.tcl` (seven lines), left as it is so that the flow of `v1.0` stays unchanged.
 
 ## RTL freeze
 
