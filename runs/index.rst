@@ -124,3 +124,12 @@ is the worst hold slack at the stage reached. Area is cells and macros.
      - 0
      - 0
      - 1,524,542
+   * - :doc:`13-script-refactor`
+     - 5a7288d, on run 12's build
+     - views, full sign-off and own checks, SIGNOFF PASS
+     - +0.164
+     - 0
+     - +0.064 (fast)
+     - 0
+     - 0
+     - 1,524,542

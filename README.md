@@ -31,7 +31,9 @@ and measured every figure of the table below again with the same result
 run 10's build and again on run 12's (a release of this size leaves out the kit's extra
 DRC rules, which the ordinary sign-off of runs 10 and 12 ran clean). Run 11, the same as run 12 from a clean checkout of
 44ba8e3, was stopped with its session before its DRC and own checks ended and has no
-verdict. Commits after the tag add the antenna probe below and documents.
+verdict. Commits after the tag add the antenna probe below, documents, and a shared step
+runner and CSV reader for the scripts, which run 13 ran through `make signoff` on run 12's
+build with the same figures (`runs/13-script-refactor.rst`).
 
 ## Targets and results
 
