@@ -27,13 +27,14 @@ virtual environment for the test command's Python packages in `.ci/run`. Run 12,
 signoff` from a clean checkout of `v1.0` with an empty build folder, ended in SIGNOFF PASS
 with 30 checks, and the own ten checks passed; it rebuilt the hand-off files byte for byte
 and measured every figure of the table below again with the same result
-(`runs/12-release-run.rst`). `signoff run signoff/orbitar_wrs.toml --release` passed with 30 checks on
-run 10's build and again on run 12's (a release of this size leaves out the kit's extra
-DRC rules, which the ordinary sign-off of runs 10 and 12 ran clean). Run 11, the same as run 12 from a clean checkout of
-44ba8e3, was stopped with its session before its DRC and own checks ended and has no
-verdict. Commits after the tag add the antenna probe below, documents, and a shared step
-runner and CSV reader for the scripts, which run 13 ran through `make signoff` on run 12's
-build with the same figures (`runs/13-script-refactor.rst`).
+(`runs/12-release-run.rst`). `signoff run signoff/orbitar_wrs.toml --release` passed with
+30 checks on run 10's build and again on run 12's (a release of this size leaves out the
+kit's extra DRC rules, which the ordinary sign-off of runs 10 and 12 ran clean). Run 11,
+the same as run 12 from a clean checkout of 44ba8e3, was stopped with its session before
+its DRC and own checks ended and has no verdict. Commits after the tag add the antenna
+probe below, documents, and a shared step runner and CSV reader for the scripts, which run
+13 ran through `make signoff` on run 12's build with the same figures
+(`runs/13-script-refactor.rst`).
 
 ## Targets and results
 
@@ -73,11 +74,11 @@ the same runs' bench and synthesis.
   (19 nets over 8), which the sign-off does not. The ECO upsizes the worst driver instead.
 - OpenSTA's list of capacitance violators left out a pin 0.3 fF over its limit; the ECO
   reads the worst pin from the verbose report.
-- Antennas with drivers left out (`make check-antenna-strict`, outside `make signoff`):
-  one net, `_01193_` into `g_lane[2].u_interp.diff1[15]_reg/D`, stands at a cumulative
-  ratio of 200.10 against 200 in the GDS of runs 11 and 12. Its driver joins it on the same metals, so
-  the kit's deck and the sign-off pass it; it was not repaired (integration notes,
-  Antennas).
+- Antennas with drivers left out (`make check-antenna-strict`, outside `make signoff`): one
+  net, `_01193_` into `g_lane[2].u_interp.diff1[15]_reg/D`, stands at a cumulative ratio
+  of 200.10 against 200 in the GDS of runs 11 and 12. Its driver joins it on the same
+  metals, so the kit's deck and the sign-off pass it; it was not repaired (integration
+  notes, Antennas).
 - Repeated code: the detailed-route and antenna loop stands in both `flow/route.tcl` and
   `flow/eco.tcl` (seven lines), left as it is so that the flow of `v1.0` stays unchanged.
 
