@@ -6,12 +6,18 @@ SHELL := /bin/bash
 
 BUILD ?= build/orbitar_wrs
 THREADS ?= 8
-PYTHON ?= python3
 YOSYS ?= yosys
 OPENROAD ?= openroad
 ifndef RTL_FILES
-RTL_FILES := $(shell $(PYTHON) scripts/design_files.py design.json)
+RTL_FILES := $(shell python3 scripts/design_files.py design.json)
 endif
+
+# The scripts run in a virtual environment of the build folder, with the
+# package versions of requirements.txt, so that a machine's own Python
+# packages change nothing (the IR maps are compared byte for byte).
+VENV = build/venv
+PYTHON ?= $(VENV)/bin/python
+VENV_READY = $(VENV)/ready
 
 PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
@@ -38,9 +44,18 @@ FLOW_COMMON = flow/settings.tcl flow/open.tcl
 SDC_FILES = flow/sdc/clocks.sdc flow/sdc/ports.sdc flow/sdc/func.sdc flow/sdc/shift.sdc flow/sdc/mbist.sdc
 MODES = func shift mbist
 
-$(BUILD)/stamps/%.hash: FORCE
+$(BUILD)/stamps/%.hash: FORCE | $(VENV_READY)
 	@mkdir -p $(BUILD)/stamps $(BUILD)/logs
 	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+# Debian ships the venv module apart from Python itself (python3-venv)
+.PHONY: venv
+venv: $(VENV_READY)
+$(VENV_READY): requirements.txt
+	@python3 -c 'import ensurepip, venv' || { echo "venv: python3 has no venv module (Debian: apt-get install python3-venv)" >&2; exit 1; }
+	python3 -m venv $(VENV)
+	$(VENV)/bin/python -m pip install --quiet --disable-pip-version-check -r requirements.txt
+	touch $@
 
 # Synthesis
 $(BUILD)/stamps/synth.hash: flow/synth.tcl flow/settings.tcl $(RTL_FILES)
@@ -87,7 +102,7 @@ $(BUILD)/7_repair.odb: $(BUILD)/stamps/repair.hash
 	$(OPENROAD_RUN) -log $(BUILD)/logs/7_repair.log flow/repair.tcl
 
 # Timing at the slow corner, one session per mode
-$(BUILD)/stamps/timing_%.hash: flow/report_timing.tcl $(FLOW_COMMON) $(SDC_FILES) $(BUILD)/7_repair.odb FORCE
+$(BUILD)/stamps/timing_%.hash: flow/report_timing.tcl $(FLOW_COMMON) $(SDC_FILES) $(BUILD)/7_repair.odb FORCE | $(VENV_READY)
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 $(BUILD)/reports/timing_%.txt: $(BUILD)/stamps/timing_%.hash
 	@mkdir -p $(BUILD)/reports
@@ -108,11 +123,30 @@ $(BUILD)/9_groute.odb: $(BUILD)/stamps/groute.hash
 	rm -f $@
 	$(OPENROAD_RUN) -log $(BUILD)/logs/9_groute.log flow/groute.tcl
 
+ifndef ECO_BASE
 # Detailed route
 $(BUILD)/stamps/route.hash: flow/route.tcl $(FLOW_CORNERS) $(BUILD)/9_groute.odb
 $(BUILD)/10_route.odb: $(BUILD)/stamps/route.hash
 	rm -f $@
 	$(OPENROAD_RUN) -log $(BUILD)/logs/10_route.log flow/route.tcl
+else
+# Functional ECO: the new logic of the patched synthesis, placed and routed
+# globally on the final database of the build ECO_BASE. The timing ECO, final
+# and GDS stages then run on it as they do after detailed routing.
+SLOW_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+ECO_START = $(ECO_BASE)/final.odb $(ECO_BASE)/final.def $(ECO_BASE)/final.v $(ECO_BASE)/reports/scan_chains.txt
+$(BUILD)/stamps/patch.hash: eco/patch_netlist.py eco/patch.tcl $(FLOW_CORNERS) $(BUILD)/1_synth.v $(ECO_START)
+$(BUILD)/10_route.odb: $(BUILD)/stamps/patch.hash
+	rm -f $@
+	@mkdir -p $(BUILD)/patch $(BUILD)/reports
+	$(YOSYS) -q -p "read_liberty -lib $(SLOW_LIBS); read_verilog $(ECO_BASE)/final.v; write_json $(BUILD)/patch/start.json"
+	$(YOSYS) -q -p "read_liberty -lib $(SLOW_LIBS); read_verilog $(BUILD)/1_synth.v; write_json $(BUILD)/patch/synth.json"
+	$(PYTHON) eco/patch_netlist.py --old $(BUILD)/patch/start.json --new $(BUILD)/patch/synth.json \
+	    --def $(ECO_BASE)/final.def --liberty $(SLOW_LIBS) --top orbitar_wrs \
+	    --chains $(ECO_BASE)/reports/scan_chains.txt --chains-out $(BUILD)/reports/scan_chains.txt \
+	    --edits $(BUILD)/patch/edits.tcl --report $(BUILD)/reports/patch.txt
+	BASE=$(ECO_BASE) EDITS=$(BUILD)/patch/edits.tcl $(OPENROAD_RUN) -log $(BUILD)/logs/10_patch.log eco/patch.tcl
+endif
 
 # Timing ECO on the routed database. Extraction rewrites the wires it
 # reads, so the parasitics before and after come from sessions of their own.
@@ -175,7 +209,7 @@ flow: timing check-floorplan
 
 # Constraints of every mode against the placed and stitched design: every
 # object named must exist and every endpoint must be constrained.
-$(BUILD)/stamps/constraints_%.hash: flow/check_constraints.tcl scripts/check_constraints.py $(FLOW_COMMON) $(SDC_FILES) $(BUILD)/6_stitch.odb FORCE
+$(BUILD)/stamps/constraints_%.hash: flow/check_constraints.tcl scripts/check_constraints.py $(FLOW_COMMON) $(SDC_FILES) $(BUILD)/6_stitch.odb FORCE | $(VENV_READY)
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 $(BUILD)/reports/constraints_%.txt: $(BUILD)/stamps/constraints_%.hash
 	@mkdir -p $(BUILD)/reports
@@ -183,12 +217,19 @@ $(BUILD)/reports/constraints_%.txt: $(BUILD)/stamps/constraints_%.hash
 	MODE=$* $(OPENROAD_RUN) -log $(BUILD)/logs/constraints_$*.log flow/check_constraints.tcl
 	$(PYTHON) scripts/check_constraints.py $* $(BUILD)/logs/constraints_$*.log $@
 
-# Floorplan and scan targets on the repaired placement
-$(BUILD)/stamps/floorplan_check.hash: scripts/check_floorplan.tcl $(FLOW_COMMON) $(BUILD)/7_repair.odb
+# Floorplan and scan targets on the repaired placement, or for an ECO, which
+# has no placement stage, on its final database
+ifndef ECO_BASE
+FLOORPLAN_ODB = $(BUILD)/7_repair.odb
+else
+FLOORPLAN_ODB = $(BUILD)/final.odb
+FLOORPLAN_ROUTED = 1
+endif
+$(BUILD)/stamps/floorplan_check.hash: scripts/check_floorplan.tcl $(FLOW_COMMON) $(FLOORPLAN_ODB)
 $(BUILD)/reports/floorplan_check.txt: $(BUILD)/stamps/floorplan_check.hash
 	@mkdir -p $(BUILD)/reports
 	rm -f $@
-	ODB=$(BUILD)/7_repair.odb REPORT=$@.tmp $(OPENROAD_RUN) -log $(BUILD)/logs/floorplan_check.log scripts/check_floorplan.tcl
+	ODB=$(FLOORPLAN_ODB) ROUTED=$(FLOORPLAN_ROUTED) REPORT=$@.tmp $(OPENROAD_RUN) -log $(BUILD)/logs/floorplan_check.log scripts/check_floorplan.tcl
 	mv $@.tmp $@
 
 .PHONY: check-constraints check-floorplan ci-flow
@@ -214,7 +255,7 @@ check-reset-x:
 SCAN_ODB ?= $(firstword $(wildcard $(BUILD)/final.odb) $(BUILD)/7_repair.odb)
 SCAN_CHAINS ?= $(BUILD)/reports/scan_chains.txt
 
-check-scan:
+check-scan: | $(VENV_READY)
 ifndef SCAN_NETLIST
 	@test -f $(SCAN_ODB) || { echo "check-scan: missing $(SCAN_ODB)" >&2; exit 1; }
 	@mkdir -p $(BUILD)/scan $(BUILD)/logs
@@ -224,14 +265,59 @@ endif
 	    --chains $(SCAN_CHAINS) --out $(BUILD)/scan/shift
 
 # ---------------------------------------------------------------------------
-# Sign-off: the whole flow to GDS, then every check of the sign-off command
-# and the project's own checks on the same database
+# Sign-off: the whole flow to GDS for release 1.0 and its ECO release 1.1,
+# then every check of the sign-off command and the project's own checks on
+# each database
 
 SIGNOFF_OUT ?= build/signoff/orbitar_wrs
 
 .PHONY: signoff
-signoff: $(BUILD)/1_synth.v $(BUILD)/final.odb $(BUILD)/final.gds
-	bash scripts/signoff_all.sh $(BUILD) $(SIGNOFF_OUT)
+# Both releases are signed off side by side, each with its log beside its
+# run folder, which the sign-off command empties.
+signoff: $(BUILD)/1_synth.v $(BUILD)/final.odb $(BUILD)/final.gds eco1
+	@mkdir -p $(dir $(SIGNOFF_OUT)) $(dir $(ECO_SIGNOFF_OUT))
+	status=0; \
+	bash scripts/signoff_all.sh $(BUILD) $(SIGNOFF_OUT) signoff/orbitar_wrs.toml > $(SIGNOFF_OUT).log 2>&1 & \
+	release_1_0=$$!; \
+	bash scripts/signoff_all.sh $(ECO_BUILD) $(ECO_SIGNOFF_OUT) signoff/orbitar_wrs_eco1.toml ECO_BASE=$(BUILD) \
+	    SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) RTL_FILES="$$(python3 scripts/design_files.py $(ECO_SOURCE)/design.json)" \
+	    > $(ECO_SIGNOFF_OUT).log 2>&1 & \
+	release_1_1=$$!; \
+	wait $$release_1_0 || status=1; \
+	wait $$release_1_1 || status=1; \
+	cat $(SIGNOFF_OUT).log $(ECO_SIGNOFF_OUT).log; \
+	exit $$status
+
+# ---------------------------------------------------------------------------
+# Release 1.1, a functional ECO on the release 1.0 database. The patch in eco/
+# applies to a copy of the sources, which is synthesized and brought into
+# the final database of $(BUILD) by the patch stage; the stages from the
+# timing ECO on are the release 1.0 flow's, run in $(ECO_BUILD).
+
+ECO_BUILD ?= build/orbitar_wrs_eco1
+ECO_PATCH = eco/format.patch
+ECO_SOURCE = $(ECO_BUILD)/src
+ECO_COPIED = design.json $(RTL_FILES) $(wildcard tb/*.sv tb/cells/* model/*.py tests/cases/*)
+ECO_SIGNOFF_OUT ?= build/signoff/orbitar_wrs_eco1
+ECO_MAKE = $(MAKE) BUILD=$(ECO_BUILD) ECO_BASE=$(BUILD) SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) \
+    RTL_FILES="$$(python3 scripts/design_files.py $(ECO_SOURCE)/design.json)"
+
+$(ECO_BUILD)/stamps/source.hash: eco/make_source.py $(ECO_PATCH) $(ECO_COPIED) FORCE | $(VENV_READY)
+	@mkdir -p $(ECO_BUILD)/stamps
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+$(ECO_SOURCE)/design.json: $(ECO_BUILD)/stamps/source.hash
+	$(PYTHON) eco/make_source.py --patch $(ECO_PATCH) --out $(ECO_SOURCE)
+
+.PHONY: eco1-source eco1 eco1-views eco1-handoff eco1-handoff-maps
+eco1-source: $(ECO_SOURCE)/design.json
+eco1: eco1-source $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.gds
+	$(ECO_MAKE) $(ECO_BUILD)/1_synth.v $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.gds
+eco1-views: eco1
+	$(ECO_MAKE) views
+eco1-handoff: eco1
+	$(ECO_MAKE) HANDOFF_DIR=handoff/release_1.1 handoff
+eco1-handoff-maps:
+	$(ECO_MAKE) HANDOFF_DIR=handoff/release_1.1 handoff-maps
 
 # ---------------------------------------------------------------------------
 # Continuous integration: model, bench, mutants and coverage, the flow
@@ -253,7 +339,7 @@ clean-flow:
 ANTENNA_GDS ?= $(BUILD)/final.gds
 
 .PHONY: check-antenna-strict
-check-antenna-strict:
+check-antenna-strict: | $(VENV_READY)
 	$(PYTHON) scripts/antenna_strict.py --gds $(ANTENNA_GDS) --top orbitar_wrs \
 	    --work $(BUILD)/antenna_strict --report $(BUILD)/reports/antenna_strict.txt \
 	    --threads $(THREADS)
@@ -274,10 +360,11 @@ $(BUILD)/reports/skew_%.txt: FORCE
 
 # ---------------------------------------------------------------------------
 # Static IR drop at the typical corner, fed at the twelve tap pins, with the
-# breakdown by layer and the drop scaled to the virus power. IR_ODB is the
-# latest legalized database. The maps and the clock-tree check read IR_DIR,
-# which may also name the ir folder of a sign-off run (with IR_POWER empty,
-# as that run is already at the virus power).
+# breakdown by layer and the drop scaled to the virus power, which is read
+# from the report of a sign-off run (VIRUS_REPORT). IR_ODB is the latest
+# legalized database. The maps and the clock-tree check read IR_DIR, which
+# may also name the ir folder of a sign-off run (with IR_POWER empty, as
+# that run is already at the virus power).
 
 IR_ODB ?= $(firstword $(wildcard $(BUILD)/final.odb $(BUILD)/10_route.odb $(BUILD)/9_groute.odb $(BUILD)/8_cts.odb) $(BUILD)/7_repair.odb)
 IR_DIR ?= $(BUILD)/ir
@@ -287,29 +374,33 @@ IR_SCALE = $(if $(IR_POWER),--power-file $(IR_POWER))
 .PHONY: ir ir-map check-clock-drop
 ir: $(BUILD)/reports/ir.txt
 
-$(BUILD)/reports/ir.txt: FORCE
+VIRUS_REPORT ?= $(SIGNOFF_OUT)/report.json
+
+$(BUILD)/reports/ir.txt: FORCE | $(VENV_READY)
 	@mkdir -p $(BUILD)/reports $(BUILD)/logs $(BUILD)/ir
 	rm -f $@
-	ODB=$(IR_ODB) OUT=$(BUILD)/ir REPORT=$@ $(OPENROAD_RUN) -log $(BUILD)/logs/ir.log scripts/ir_drop.tcl
+	power=$$($(PYTHON) scripts/ir_voltage.py --virus-power $(VIRUS_REPORT)) && \
+	    ODB=$(IR_ODB) OUT=$(BUILD)/ir REPORT=$@ VIRUS_POWER_MW=$$power \
+	    $(OPENROAD_RUN) -log $(BUILD)/logs/ir.log scripts/ir_drop.tcl
 
 # The maps mark the worst clock-tree cell of make check-clock-drop's list.
 # IR_POWER_MW, the power of a sign-off run, goes into the titles.
 IR_MAP_OPTIONS = $(IR_SCALE) --clock-cells $(BUILD)/reports/clock_cells.txt $(if $(IR_POWER_MW),--power-mw $(IR_POWER_MW))
 
-ir-map:
+ir-map: | $(VENV_READY)
 	$(PYTHON) scripts/ir_map.py $(IR_DIR)/VDD.voltage.csv $(BUILD)/reports/ir_VDD.png $(IR_MAP_OPTIONS)
 	$(PYTHON) scripts/ir_map.py $(IR_DIR)/VSS.voltage.csv $(BUILD)/reports/ir_VSS.png $(IR_MAP_OPTIONS)
 
 # Current of each supply tap from a sign-off run's current files
 .PHONY: tap-currents
-tap-currents:
+tap-currents: | $(VENV_READY)
 	@mkdir -p $(BUILD)/reports
 	$(PYTHON) scripts/tap_currents.py --ir-dir $(IR_DIR) --limits signoff/orbitar_wrs.limits.toml \
 	    --power-mw $(IR_POWER_MW) --report $(BUILD)/reports/tap_currents.txt
 
 # The cell list comes from IR_ODB, so it must be the database that IR_DIR
 # was analysed on: a listed cell missing from a voltage file fails.
-check-clock-drop:
+check-clock-drop: | $(VENV_READY)
 	@mkdir -p $(BUILD)/reports $(BUILD)/logs
 	ODB=$(IR_ODB) LIST=$(BUILD)/reports/clock_cells.txt $(OPENROAD_RUN) -log $(BUILD)/logs/clock_cells.log scripts/clock_cells.tcl
 	$(PYTHON) scripts/check_clock_drop.py --vdd $(IR_DIR)/VDD.voltage.csv --vss $(IR_DIR)/VSS.voltage.csv \
@@ -344,7 +435,7 @@ $(VIEW_DIR)/abstract.lef: $(BUILD)/final.odb flow/views.tcl
 	VIEW=lef $(OPENROAD_RUN) -log $(BUILD)/logs/view_lef.log flow/views.tcl
 $(VIEW_DIR)/port_nets.txt: $(VIEW_DIR)/abstract.lef
 	test -f $@
-$(VIEW_DIR)/orbitar_wrs.lef: scripts/abstract_lef.py $(VIEW_DIR)/abstract.lef $(VIEW_DIR)/port_nets.txt
+$(VIEW_DIR)/orbitar_wrs.lef: scripts/abstract_lef.py $(VIEW_DIR)/abstract.lef $(VIEW_DIR)/port_nets.txt | $(VENV_READY)
 	$(PYTHON) scripts/abstract_lef.py --abstract $(VIEW_DIR)/abstract.lef --ports $(VIEW_DIR)/port_nets.txt \
 	    --tech $(TECH_LEF) --cells $(CELL_LEFS) --out $@
 
@@ -401,13 +492,15 @@ $(VIEW_DIR)/orbitar_wrs_func_model.sdc: $(VIEW_DIR)/orbitar_wrs_func.sdc
 HANDOFF_VIEWS = $(VIEW_DIR)/orbitar_wrs.lef $(VIEW_DIR)/orbitar_wrs_pins.csv \
     $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/orbitar_wrs_$(corner).lib)
 
-handoff: views
-	$(PYTHON) scripts/handoff.py --to handoff $(HANDOFF_VIEWS)
+HANDOFF_DIR ?= handoff
+
+handoff: views | $(VENV_READY)
+	$(PYTHON) scripts/handoff.py --to $(HANDOFF_DIR) $(HANDOFF_VIEWS)
 
 # The virus IR maps, from make ir-map on a sign-off run's voltage files
 .PHONY: handoff-maps
 handoff-maps:
-	for rail in VDD VSS; do cp $(BUILD)/reports/ir_$$rail.png handoff/orbitar_wrs_ir_virus_$$rail.png || exit 1; done
+	for rail in VDD VSS; do cp $(BUILD)/reports/ir_$$rail.png $(HANDOFF_DIR)/orbitar_wrs_ir_virus_$$rail.png || exit 1; done
 
 # Liberty models of the slow and fast corners against STA on the routed
 # block, with the same parasitics and clocks and TIMING_MODEL_LOAD (pF) on
@@ -419,7 +512,7 @@ TIMING_MODEL_LOAD = 0.020
 check-timing-model: $(foreach corner,$(TIMING_MODEL_CORNERS),$(BUILD)/reports/timing_model_$(corner).txt)
 
 $(BUILD)/reports/timing_model_%.txt: $(VIEW_DIR)/orbitar_wrs_%.lib $(VIEW_DIR)/orbitar_wrs_%.spef \
-    $(VIEW_DIR)/orbitar_wrs_func_model.sdc scripts/check_timing_model.tcl scripts/check_timing_model.py FORCE
+    $(VIEW_DIR)/orbitar_wrs_func_model.sdc scripts/check_timing_model.tcl scripts/check_timing_model.py FORCE | $(VENV_READY)
 	@mkdir -p $(BUILD)/reports $(BUILD)/logs
 	rm -f $@
 	ODB=$(BUILD)/final.odb CORNER=$(call corner_role,$*) SPEF=$(VIEW_DIR)/orbitar_wrs_$*.spef \

@@ -75,12 +75,12 @@ set topvia1_space_um 0.42
 set topvia1_enclosure_above_um 0.42
 
 # IR analysis at the typical corner. Drop scales with power, so results are
-# taken to the virus power that the sign-off power check measured (run 06).
+# taken to the virus power of the sign-off run's power report, which
+# scripts/ir_drop.tcl reads from VIRUS_POWER_MW.
 set typ_cell_lib $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 set typ_sram_lib $sram_dir/lib/${sram_master}_typ_1p20V_25C.lib
 set supply_voltage 1.2
 set ir_input_activity 0.2
-set virus_power_mw 103.2
 set ir_limit_pct 1.6
 set ir_clock_limit_pct 1.2
 set budget_edge_mv 4.0

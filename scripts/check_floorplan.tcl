@@ -7,12 +7,29 @@ set tech [ord::get_db_tech]
 set report [open $::env(REPORT) w]
 set failures 0
 
+# ROUTED=1 names a routed database (an ECO's, which has no placed database
+# of its own). Utilization, a placement target, is then given but not
+# judged, since the clock tree and repairs add to it, and signal wires are
+# left to the sign-off routing check.
+set routed_allowed [expr {[info exists ::env(ROUTED)] && $::env(ROUTED) eq "1"}]
+
 proc result {ok item text} {
     global report failures
     set line [format "%-4s %-28s %s" [expr {$ok ? "PASS" : "FAIL"}] $item $text]
     puts $report $line
     puts $line
     if {!$ok} { incr failures }
+}
+
+proc utilization_result {ok item text} {
+    global report routed_allowed
+    if {!$routed_allowed} {
+        result $ok $item $text
+        return
+    }
+    set line [format "%-4s %-28s %s (placement target, not judged on a routed database)" INFO $item $text]
+    puts $report $line
+    puts $line
 }
 
 proc overlap {a b} {
@@ -158,7 +175,7 @@ foreach inst $cells {
     set cell_area [expr {$cell_area + double([lindex $box 2] - [lindex $box 0]) * ([lindex $box 3] - [lindex $box 1])}]
 }
 set overall [expr {($cell_area + $macro_area) / $core_area}]
-result [expr {$overall <= $region_utilization_limit}] utilization_overall \
+utilization_result [expr {$overall <= $region_utilization_limit}] utilization_overall \
     [format "%.1f%% of the core (cells and macros), limit %.0f%%" [expr {100 * $overall}] [expr {100 * $region_utilization_limit}]]
 
 set macro_height [[[dict get $macros 0] getMaster] getHeight]
@@ -199,7 +216,7 @@ foreach lane [lsort -integer [dict keys $lanes]] {
 foreach {name region} $regions {
     set value [utilization $region]
     lassign $region x1 y1 x2 y2
-    result [expr {$value <= $region_utilization_limit}] utilization_$name \
+    utilization_result [expr {$value <= $region_utilization_limit}] utilization_$name \
         [format "%.1f%% in (%.0f %.0f) - (%.0f %.0f) um, limit %.0f%%" [expr {100 * $value}] \
             [microns $x1] [microns $y1] [microns $x2] [microns $y2] [expr {100 * $region_utilization_limit}]]
 }
@@ -299,7 +316,8 @@ foreach bterm [$block getBTerms] {
         }
     }
 }
-# Signal wiring is judged after routing, so a routed database cannot pass here
+# Signal wiring is judged after routing, so a routed database cannot pass
+# here unless ROUTED is set
 set routed 0
 foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} { incr routed }
@@ -312,7 +330,8 @@ foreach net [$block getNets] {
         }
     }
 }
-result [expr {$stray == 0 && $routed == 0}] signal_layers "$stray signal pins or shapes outside $signal_layer_min to $signal_layer_max or on TopMetal2, $routed nets routed"
+result [expr {$stray == 0 && ($routed == 0 || $routed_allowed)}] signal_layers \
+    "$stray signal pins or shapes outside $signal_layer_min to $signal_layer_max or on TopMetal2, $routed nets routed"
 
 # Scan chains, traced through the database from scan_in to scan_out. Repair
 # buffers on a chain are followed.

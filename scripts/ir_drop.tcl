@@ -6,11 +6,15 @@ proc microns {dbu} {
     return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }
 
-foreach name {ODB OUT REPORT} {
+foreach name {ODB OUT REPORT VIRUS_POWER_MW} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         error "$name is not set"
     }
 }
+if {![string is double -strict $::env(VIRUS_POWER_MW)] || $::env(VIRUS_POWER_MW) <= 0} {
+    error "VIRUS_POWER_MW is not a power: '$::env(VIRUS_POWER_MW)'"
+}
+set virus_power_mw $::env(VIRUS_POWER_MW)
 if {![file exists $::env(ODB)]} {
     error "no database at $::env(ODB)"
 }

@@ -1,5 +1,7 @@
 """Voltage files of analyze_power_grid, as written by make ir and by signoff."""
+import argparse
 import csv
+import json
 import re
 from pathlib import Path
 
@@ -79,3 +81,21 @@ def finish(lines, report, failures, message):
         Path(report).write_text(text)
     if failures:
         raise SystemExit(message)
+
+
+def virus_power(report):
+    """Power of the virus workload in mW, from the report of a sign-off run."""
+    path = Path(report)
+    if not path.is_file():
+        raise SystemExit(f"{path} is missing")
+    figures = json.loads(path.read_text()).get("figures", {})
+    power = figures.get("power_mw")
+    if not isinstance(power, (int, float)) or power <= 0:
+        raise SystemExit(f"{path} gives no power_mw figure")
+    return power
+
+
+if __name__ == "__main__":
+    parser = argparse.ArgumentParser(description="Print the virus power of a sign-off run, in mW.")
+    parser.add_argument("--virus-power", required=True, metavar="REPORT", help="report.json of a sign-off run")
+    print(f"{virus_power(parser.parse_args().virus_power):.3f}")
