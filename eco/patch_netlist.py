@@ -362,7 +362,12 @@ class Patch:
         self.report = []
 
     def run(self):
-        self.copies = self.source_copies()
+        sys.setrecursionlimit(100000)
+        self.keys = {}
+        self.key_names = []
+        self.old_memo = {}
+        self.new_memo = {}
+        self.copies = self.old_copies()
 
         changed = self.compare_registers()
         self.report.append(f"registers compared: {self.compared}")
@@ -433,53 +438,78 @@ class Patch:
             return connections.get(inputs[0])
         return None
 
-    def source_of(self, netlist, bit):
-        while isinstance(bit, int):
-            driver = netlist.driver.get(bit)
-            if driver is None:
-                raise PatchError(f"net bit {bit} has no driver")
-            cell, pin = driver
-            if cell == "port":
-                return ("port", pin)
-            if netlist.stateful(cell):
-                return ("state", cell, pin)
+    def structure(self, netlist, bit, memo):
+        """Key of what a net carries: a source (input port or output of a cell that
+        holds state), or a gate's function of the keys of its inputs. Buffers are
+        looked through. Two nets with one key carry the same signal by
+        construction, so nothing rests on two different gates happening to
+        compute the same function. Keys are numbered, and shared by both netlists."""
+        if not isinstance(bit, int):
+            return self.intern(("const", bit))
+        if bit in memo:
+            return memo[bit]
+        driver = netlist.driver.get(bit)
+        if driver is None:
+            raise PatchError(f"net bit {bit} has no driver")
+        cell, pin = driver
+        if cell == "port":
+            key = self.intern(("port", pin))
+        elif netlist.stateful(cell):
+            key = self.intern(("state", cell, pin))
+        else:
             upstream = self.is_buffer(netlist, cell)
-            if upstream is None:
-                return None
-            bit = upstream
-        return None
+            if upstream is not None:
+                key = self.structure(netlist, upstream, memo)
+            else:
+                master, connections = netlist.cells[cell]
+                library = netlist.library[master]
+                inputs = tuple((name, self.structure(netlist, connections.get(name), memo))
+                               for name in sorted(library["pins"]) if library["pins"][name] == "input")
+                key = self.intern(("gate", repr(library["functions"][pin]), inputs))
+        memo[bit] = key
+        return key
 
-    def source_copies(self):
+    def intern(self, key):
+        if key not in self.keys:
+            self.keys[key] = len(self.keys)
+            self.key_names.append(key)
+        return self.keys[key]
+
+    def old_copies(self):
+        """Old nets by key. A port's own net is left out: only its buffer drives logic."""
         copies = {}
         port_nets = {bit for _, bit in self.old.port_bits.values() if isinstance(bit, int)}
         for bit in self.old.driver:
             if not isinstance(bit, int) or bit in port_nets:
                 continue
-            source = self.source_of(self.old, bit)
-            if source is not None:
-                copies.setdefault(source, []).append(bit)
+            copies.setdefault(self.structure(self.old, bit, self.old_memo), []).append(bit)
         return copies
+
+    def describe(self, key):
+        kind, *rest = self.key_names[key]
+        return f"{kind} {rest[0]}" if kind in ("port", "state") else f"gate {key}"
 
     # Cones
 
     def cone(self, bit, load):
         """Returns a handle of the routed block's net that carries the new netlist's
-        bit. The cone is copied back to its sources, which are taken from the old
-        nets that carry them (chosen later by distance), so nothing rests on two
-        different gates happening to compute the same function."""
+        bit: an old net of the same structure (chosen later by distance), or the
+        output of a copied gate. Cones are copied back to where they meet
+        release 1.0's logic, at its sources at the latest."""
         if not isinstance(bit, int):
             return ("const", bit)
         if bit in self.new_nets:
             return ("new", bit)
-        source = self.source_of(self.new, bit)
-        if source is not None:
-            if source[0] == "state" and source[1] in self.new_registers:
-                return ("new", self.new.cells[source[1]][1][source[2]])
-            if source not in self.copies:
-                raise PatchError(f"source {source} has no net in the routed block")
-            if self.take_room(source):
-                return ("old", source)
-            return ("new", self.source_buffer(source))
+        key = self.structure(self.new, bit, self.new_memo)
+        kind, *rest = self.key_names[key]
+        if kind == "state" and rest[0] in self.new_registers:
+            return ("new", self.new.cells[rest[0]][1][rest[1]])
+        if key in self.copies:
+            if self.take_room(key):
+                return ("old", key)
+            return ("new", self.source_buffer(key))
+        if kind in ("port", "state"):
+            raise PatchError(f"source {rest[0]} has no net in the routed block")
         driver = self.new.driver.get(bit)
         if driver is None:
             raise PatchError(f"new netlist bit {bit} has no driver")
@@ -509,7 +539,7 @@ class Patch:
         bit = -1 - len(self.buffers_made)
         name = f"{self.args.prefix}_{len(self.added_cells)}"
         self.new_nets[bit] = f"{self.args.prefix}_net_{len(self.new_nets)}"
-        self.added_cells[name] = {"master": self.args.buffer, "from": f"buffer of {source[1]}",
+        self.added_cells[name] = {"master": self.args.buffer, "from": f"buffer of {self.describe(source)}",
                                   "pins": {"A": ("old", source), "X": ("new", bit)}}
         self.buffers[source] = [bit, 1]
         self.buffers_made.append(name)
@@ -591,7 +621,9 @@ class Patch:
         return [("fixed", self.locations[cell]) for cell, _ in members if cell in self.locations]
 
     def place_new_cells(self):
-        self.new_registers = getattr(self, "new_registers", set())
+        """Each new cell goes to the mean position of the cells it shares nets with.
+        A net with n other pins weighs 1/n on each, so a cell sits on its short
+        connections and a wide net (the new flop's output) stretches instead."""
         positions = {}
         anchors = {}
         for name, cell in self.added_cells.items():
@@ -599,20 +631,21 @@ class Patch:
             for pin, handle in cell["pins"].items():
                 if cell.get("register") and pin not in ("D", "Q"):
                     continue
-                points.extend(self.handle_points(handle, name))
+                neighbours = self.handle_points(handle, name)
+                points.extend((kind, point, 1.0 / len(neighbours)) for kind, point in neighbours)
             anchors[name] = points
-            fixed = [point for kind, point in points if kind == "fixed"]
-            positions[name] = mean(fixed) if fixed else None
+            fixed = [(point, weight) for kind, point, weight in points if kind == "fixed"]
+            positions[name] = weighted_mean(fixed) if fixed else None
         for _ in range(50):
             for name, points in anchors.items():
                 coordinates = []
-                for kind, point in points:
+                for kind, point, weight in points:
                     if kind == "fixed":
-                        coordinates.append(point)
+                        coordinates.append((point, weight))
                     elif positions.get(point) is not None:
-                        coordinates.append(positions[point])
+                        coordinates.append((positions[point], weight))
                 if coordinates:
-                    positions[name] = mean(coordinates)
+                    positions[name] = weighted_mean(coordinates)
         for name, position in positions.items():
             if position is None:
                 raise PatchError(f"new cell {name} has no placed neighbour")
@@ -826,6 +859,18 @@ class Patch:
                 mismatches.append(bit_name)
         if mismatches:
             raise PatchError(f"patched block differs from the new netlist at {mismatches[:10]}")
+
+        # Copied gates keep the fanout they have in the new netlist, which is
+        # not buffered yet, and the timing ECO does not repair fanout
+        fanout = {}
+        for master, connections in cells.values():
+            for pin, bit in connections.items():
+                if pin_direction(self.old.library, master, pin) == "input":
+                    fanout[bit] = fanout.get(bit, 0) + 1
+        changed_bits = set(new_bits.values()) | set(self.leaf_choice.values())
+        over = [bit for bit in changed_bits if fanout.get(bit, 0) > MAX_FANOUT]
+        if over:
+            raise PatchError(f"{len(over)} nets of the patch drive more than {MAX_FANOUT} loads")
         self.report.append(f"check from a second start: {self.compared} registers and every output equal")
 
     # Output
@@ -888,8 +933,10 @@ def escape(name):
     return name.replace("[", "\\[").replace("]", "\\]")
 
 
-def mean(points):
-    return (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+def weighted_mean(points):
+    total = sum(weight for _, weight in points)
+    return (sum(point[0] * weight for point, weight in points) / total,
+            sum(point[1] * weight for point, weight in points) / total)
 
 
 def manhattan(a, b):
