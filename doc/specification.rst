@@ -121,7 +121,8 @@ the result registered at that edge.
      -
    * - 14
      - Output register
-     - At the south pins. ``smp_valid`` is high after this edge.
+     - At the south pins. ``smp_valid`` is high after this edge. From release 1.1 an
+       exclusive-OR ahead of each lane's bit-15 flop applies ``FORMAT.OFFSET_BINARY``.
 
 The trigger latency is therefore 14 cycles, against the limit of 18, and it is the same at
 every trigger because nothing between the trigger and the output waits on a condition.
@@ -451,3 +452,51 @@ its synthesized netlist for fourteen fractions (run 03). ``m`` = 0xD5D, with ``m
 and ``m3`` = 0x952, was the highest, 4.3% above 0xAAB and 21% above one half, because all
 21 radix-4 Booth digits of the three operands are non-zero. The virus run therefore uses
 ``START_FRAC`` = 0x6AE80, which a user at step 2 may equally choose.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the ``FORMAT`` register (address 0x07) for the DAC serializer of the
+second channel variant, which takes offset binary. With ``OFFSET_BINARY`` set, bit 15 of
+every lane is inverted in the output register, idle words included, so the bus rests at
+mid-scale between stretches. The interface document gives the behaviour at the ports.
+
+The change is small and sits at two ends of the block: the register file near the north
+pins and the three sign-bit flops of the output register at the south pins. We made it as
+a functional ECO on the signed-off release 1.0 database, so that its placement, clock
+tree and routing, and what was signed off on them, stay as they are. The RTL change is
+the patch ``eco/format.patch``, which make applies to a copy of the sources.
+
+.. list-table:: Registers whose input logic changed
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Register
+     - Change
+   * - ``offset_binary_reg`` (new)
+     - ``FORMAT.OFFSET_BINARY``, written through the register file's gated clock
+   * - ``smp_data[15]_reg``, ``[31]``, ``[47]``
+     - Bit 15 of each lane, inverted with ``OFFSET_BINARY``
+   * - ``u_csr.error_q_reg``
+     - A ``FORMAT`` write while playing sets ``ERROR``
+   * - ``u_csr_sync.rdata_smp_q[0]_reg``
+     - Read data bit 0 gains the ``FORMAT`` read
+
+The ECO stage (``eco/patch.tcl``, with the edits computed by ``eco/patch_netlist.py``)
+starts from release 1.0's final database and the synthesis of the patched RTL. A
+simulation of both netlists on random patterns, from matching register states, finds the
+registers whose inputs differ. The fan-in cone of each such register is copied from the
+new netlist back to where it meets release 1.0's logic, that is, to nets of the same
+structure: the same register outputs and input ports, or gates of the same function on
+such nets, buffers looked through. Each of these is taken from the nearest net of release
+1.0 that carries it and has room for another load under the Liberty fanout limit of 8;
+where none has room, a buffer is added. Gates of the old cones that no longer drive
+anything are removed. Each new cell is placed at the mean position of the cells it shares
+nets with, weighted by the inverse of each net's size, and the new flop joins the scan
+chain where it adds the least wire and takes its clock from the nearest leaf of the
+register file's clock tree. The new cells
+go into free sites with every release 1.0 cell locked, and only the changed nets are
+routed again. The stages that follow are release 1.0's own: the timing ECO with its
+repairs on extracted wires, detailed routing, antenna repair and fill, the final database
+and the GDS.
+
