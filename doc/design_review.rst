@@ -5,7 +5,10 @@ The plan was reviewed before any design work by reviewers who had no part in it 
 given only the requirements and the plan. They worked concrete cases through it and
 reported each fault with its failing case. A second reading of the plan and the
 requirements later added rows 10 to 15; nothing was run for those cases when they were
-found. Each row names the testbench run or flow run that covers it. The runs are those of
+found. The release 1.1 change (``FORMAT``) was reviewed in the same way by a reviewer who
+had no part in it, given the interface document, the specification and the patch; rows 16
+to 19 are its findings, for which the reviewer ran the patched bench and two probe
+benches of its own. Each row names the testbench run or flow run that covers it. The runs are those of
 the top-level testbench (``+test=NAME``) and the run records in ``runs/``.
 
 .. list-table::
@@ -127,3 +130,32 @@ the top-level testbench (``+test=NAME``) and the run records in ``runs/``.
      - One rule for both: the tap before a stretch repeats its first sample, taps after a
        stretch repeat its last sample.
      - ``edges``
+   * - 16
+     - With ``OFFSET_BINARY`` set, ``rst_smp_n`` clears ``FORMAT`` and the idle bus goes
+       to 0x0000, negative full scale for an offset-binary DAC, until software sets the
+       bit again.
+     - medium
+     - No RTL change, since ``FORMAT`` resets with the register file. The interface
+       document states that such a DAC must stay muted during and after the reset until
+       ``OFFSET_BINARY`` is set.
+     - ``format``: reset in mid-traffic, idle bus zero
+   * - 17
+     - Detecting release 1.1 by writing ``FORMAT`` and reading it back puts 0x8000, negative
+       full scale in two's complement, on the idle bus for about 90 cycles.
+     - low
+     - The interface document gives the effect and asks for the DAC to be muted or the
+       test made before it is enabled.
+     - not tested
+   * - 18
+     - The document said a ``FORMAT`` write up to 14 cycles after ``PLAYING`` falls could
+       reach the stretch. The last word leaves 12 edges after the fall, so a write 1 to 11
+       cycles after it changes the last 11 to 1 words; a test written from 14 would fail.
+     - low
+     - The interface document gives the exact window.
+     - reviewer's probe bench only; the project's bench does not test the window
+   * - 19
+     - The ``smp_data`` port row named the selected format for the idle bus, which for one
+       cycle after a ``FORMAT`` write differs from what the output register applies.
+     - low
+     - The row names the format that the output register applies.
+     - ``format``: idle words, either code accepted between a write and the next read

@@ -40,6 +40,46 @@ driving cells, because ``write_timing_model`` would count those cells into every
 project's timing-model check compares their port arcs with STA on the routed block and
 the same parasitics (``make check-timing-model``, within 2% or 10 ps).
 
+Release 1.1
+-----------
+
+Release 1.1 adds the ``FORMAT`` register and offset-binary samples (interface document,
+Sample format). It was made as a functional ECO on the final database of release 1.0, so
+the outline, pins, supply taps and every cell of release 1.0 but the replaced logic stay
+where they were. Its hand-off set is in ``handoff/release_1.1/``, beside that of release
+1.0, and is built and checked in the same way (``make eco1-views``, ``make
+eco1-handoff``).
+
+At the ports nothing changes: the LEF abstract and the pin order of release 1.1 equal
+those of release 1.0 byte for byte, antenna areas included. The only change visible at
+the pins is in behaviour: with ``OFFSET_BINARY`` set, bit 15 of every lane is inverted and
+the idle bus is 0x8000 per lane. A serializer that takes two's complement leaves the
+register at its reset value and sees release 1.0's behaviour.
+
+The timing models change because the ECO reroutes nets near the new cells, ports nets
+among them. ``make compare-release-models`` compared release 1.1's committed models with
+release 1.0's (run 14):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Largest change of a port arc
+     - Port and arc
+   * - slow, 1.08 V, 125 C
+     - 45.6 ps
+     - ``csr_wdata[18]`` setup to ``reg_clk``
+   * - typical, 1.20 V, 25 C
+     - 26.1 ps
+     - ``csr_wdata[18]`` setup to ``reg_clk``
+   * - fast, 1.32 V, -40 C
+     - 14.4 ps
+     - ``csr_wdata[18]`` setup to ``reg_clk``
+
+The sample bus moved by up to 32.9 ps at the slow corner (``smp_data[5]``), the load
+stream by up to 44.4 ps (``load_data[25]`` hold), both well inside their budgets. The chip
+should be timed again with the release 1.1 models.
+
 Placement of the two copies
 ---------------------------
 

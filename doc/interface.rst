@@ -5,7 +5,8 @@ This document gives everything that can be seen at the ports of ``orbitar_wrs`` 
 registers. A testbench can be written from it alone. The internal structure is in the
 specification.
 
-All sample values are 16-bit two's complement. Sample ``n`` (0 to 8,191) is the ``n``-th
+All sample values are 16-bit two's complement. From release 1.1 the output samples can be
+offset binary instead (see Sample format). Sample ``n`` (0 to 8,191) is the ``n``-th
 16-bit word of the waveform memory. ``LANES`` is the number of output samples per
 ``clk_smp`` cycle (default 3, legal 3 to 5). It can be read back from the ``ID`` register.
 
@@ -93,7 +94,8 @@ edge of its clock and every input is sampled on a rising edge.
      - out
      - ``clk_smp``
      - Lane ``k`` in bits ``16k+15`` to ``16k``. Lane 0 is the earliest sample of the word.
-       Zero while ``smp_valid`` is low.
+       While ``smp_valid`` is low every lane holds the code of zero in the format that
+       the output register applies: 0x0000, or 0x8000 in offset binary.
    * - ``scan_en``
      - in
      -
@@ -215,6 +217,10 @@ stopped (``STATUS.PLAYING`` is 0). At any other time it is dropped and sets
      - ``ID``
      - R
      - Bits 7:0 ``LANES``, bits 31:16 0x5752.
+   * - 0x07
+     - ``FORMAT``
+     - RW, stopped only
+     - Bit 0 ``OFFSET_BINARY``, the output sample format (release 1.1). Reset 0.
    * - 0x40 + 2e
      - ``SEQ_A[e]``
      - RW, stopped only
@@ -318,6 +324,43 @@ on unbounded integers, ``>>`` rounding towards minus infinity:
 The constant 43691/65536 is 4/6 to within 5e-6, so ``c1`` to ``c3`` are the Farrow
 coefficients with two more fraction bits. At ``m = 0`` the output equals ``b`` exactly.
 
+Sample format
+~~~~~~~~~~~~~
+
+With ``FORMAT.OFFSET_BINARY`` at 0, each lane carries ``out`` as 16-bit two's complement.
+With it at 1, bit 15 of every lane is inverted, so each lane carries ``out + 32768`` as an
+unsigned code (offset binary), as some DAC serializers take it. For example, -32768, -1, 0 and 32767 leave as 0x0000, 0x7FFF, 0x8000 and 0xFFFF.
+The latency, ``smp_valid`` and the other fifteen bits of each lane are the same in both
+formats.
+
+The inversion is made in the output register and applies to every word it holds, valid or
+not. While ``smp_valid`` is low in offset binary, every lane therefore holds 0x8000, which
+is the offset-binary code of zero. A DAC that keeps converting between stretches then
+rests at mid-scale, as it does at 0x0000 in two's complement.
+
+The register resets to 0, so from power-up and from every reset of the ``clk_smp`` domain
+until ``FORMAT`` is written, the bus idles at 0x0000. An offset-binary DAC reads that as
+negative full scale, so it must be held muted during and after ``rst_smp_n`` until
+software has set ``OFFSET_BINARY``.
+
+A ``FORMAT`` write takes effect at the rising edge of ``clk_smp`` that performs it (see
+Register port), and ``smp_data`` shows the new format from the next rising edge on.
+Because the write is refused while ``PLAYING`` is 1, a word of a stretch changes format in
+one case only. At the end of a sequence ``PLAYING`` falls at the edge that issues the last
+word into the pipeline, and that word leaves 12 edges later. A write performed 1 to 11
+cycles after ``PLAYING`` falls applies to the last 11 to 1 words of the stretch. A write
+performed at the very edge at which it falls is refused and sets ``ERROR``. A host that
+reads ``PLAYING`` as 0 before it writes ``FORMAT`` never sees this, because the handshake
+performs its next access at least 35 cycles after the read. A reset of the ``clk_smp``
+domain returns the format to two's complement, so ``smp_data`` is zero during and after
+it.
+
+Software can tell release 1.1 from release 1.0 by writing 1 to ``FORMAT`` while stopped
+and reading it back. Release 1.0 has no register at 0x07 and reads it as zero. On release
+1.1 the idle bus is 0x8000 from that write until ``FORMAT`` is written back to 0, about 90
+``clk_smp`` cycles at the least, so a two's-complement DAC must be muted for the test or
+the test made before the DAC is enabled.
+
 Taps outside a stretch
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -372,7 +415,8 @@ Outcomes where requests meet
    * - ``START`` or ``BIST_START`` in the cycle in which a word is accepted
      - The word is written first, then playback or BIST begins. ``load_ready`` falls in the
        cycle after the command.
-   * - Table, ``STEP``, ``START_FRAC`` or ``START_ENTRY`` write while playing or waiting
+   * - Table, ``STEP``, ``START_FRAC``, ``START_ENTRY`` or ``FORMAT`` write while playing or
+       waiting
      - Dropped, ``ERROR`` set. Playback goes on unchanged.
    * - ``BIST_START`` while playing or waiting
      - Dropped, ``ERROR`` set. Playback goes on.
