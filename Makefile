@@ -319,6 +319,15 @@ eco1-handoff: eco1
 eco1-handoff-maps:
 	$(ECO_MAKE) HANDOFF_DIR=handoff/release_1.1 handoff-maps
 
+# Port arcs of release 1.1's committed timing models against release 1.0's
+.PHONY: compare-release-models
+compare-release-models: | $(VENV_READY)
+	@mkdir -p $(ECO_BUILD)/reports
+	for corner in $(VIEW_CORNERS); do \
+	    $(PYTHON) scripts/compare_liberty.py handoff/orbitar_wrs_$$corner.lib handoff/release_1.1/orbitar_wrs_$$corner.lib \
+	        --report $(ECO_BUILD)/reports/liberty_change_$$corner.txt || exit 1; \
+	done
+
 # ---------------------------------------------------------------------------
 # Continuous integration: model, bench, mutants and coverage, the flow
 # through placement, the floorplan check and the early sign-off run

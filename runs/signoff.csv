@@ -19,3 +19,23 @@ orbitar_wrs,synth_cells,34747
 orbitar_wrs,timed_endpoints,33301
 orbitar_wrs,trigger_latency_spread_cycles,0
 orbitar_wrs,wire_length_um,2.4952e+06
+orbitar_wrs_eco1,bench_lanes,3
+orbitar_wrs_eco1,bench_samples_per_cycle,3
+orbitar_wrs_eco1,bench_trigger_latency_cycles,14
+orbitar_wrs_eco1,bench_virus_end_ns,70276.7
+orbitar_wrs_eco1,bench_virus_start_ns,52649.9
+orbitar_wrs_eco1,cell_area_um2,800185
+orbitar_wrs_eco1,core_area_um2,2.49106e+06
+orbitar_wrs_eco1,die_area_um2,2.91918e+06
+orbitar_wrs_eco1,excepted_endpoints,6760
+orbitar_wrs_eco1,exceptions,12
+orbitar_wrs_eco1,hold_slack_ns,0.063543
+orbitar_wrs_eco1,max_delays_ns,48.695
+orbitar_wrs_eco1,period_ns,8.695
+orbitar_wrs_eco1,power_mw,101.882
+orbitar_wrs_eco1,samples_per_lane_cycle,1
+orbitar_wrs_eco1,setup_slack_ns,0.16403
+orbitar_wrs_eco1,synth_cells,34867
+orbitar_wrs_eco1,timed_endpoints,33310
+orbitar_wrs_eco1,trigger_latency_spread_cycles,0
+orbitar_wrs_eco1,wire_length_um,2.51107e+06

@@ -87,6 +87,8 @@ def main():
     if not arguments.gds.is_file():
         raise SystemExit(f"{arguments.gds} is missing")
 
+    # KLayout takes a relative report path from the layout's folder
+    arguments.work = arguments.work.resolve()
     arguments.work.mkdir(parents=True, exist_ok=True)
     deck = arguments.work / "antenna_strict.drc"
     deck.write_text(

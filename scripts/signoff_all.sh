@@ -24,7 +24,8 @@ done
 # set to them
 step views make "${make_args[@]}" views
 
-step signoff signoff run "$config" "${defines[@]}" --out "$out"
+# SIGNOFF_ARGS may add options such as --record
+step signoff signoff run "$config" "${defines[@]}" ${SIGNOFF_ARGS:-} --out "$out"
 
 # Skew on the parasitics that the sign-off run extracted
 step skew make "${make_args[@]}" SKEW_ODB="$build/final.odb" \
