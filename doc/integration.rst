@@ -284,7 +284,10 @@ net over its ratio in the GDS of run 11 (the same flow as run 10): ``_01193_``, 
 ``_48095_/Y`` to the D pin of ``g_lane[2].u_interp.diff1[15]_reg``, at a cumulative ratio
 of 200.10 against 200 (197.4 of it on Metal3). Its driver joins the net on the same metals
 as the gate, so the driver's diffusion is on the net while those metals are etched; the
-net was not repaired in release 1.0. No input port's net is among the markers.
+net was not repaired in release 1.0. No input port's net is among the markers. The ECO of
+release 1.1 did not touch that net, and the same check on its GDS finds it alone, at the
+same ratio (run 14). After the ECO's rerouting, the timing ECO's antenna round found one
+violation and repaired it.
 
 Fill and density
 ----------------

@@ -133,3 +133,12 @@ is the worst hold slack at the stage reached. Area is cells and macros.
      - 0
      - 0
      - 1,524,542
+   * - :doc:`14-release-1.1-eco`
+     - 9a3d154 to 7d36bb3
+     - release 1.0 rebuilt and signed off, SIGNOFF PASS; release 1.1 ECO to GDS, SIGNOFF PASS (figures: 1.0 / 1.1)
+     - +0.164 / +0.164
+     - 0 / 0
+     - +0.064 / +0.064 (fast)
+     - 0 / 0
+     - 0 / 0
+     - 1,524,542 / 1,525,134
