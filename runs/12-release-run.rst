@@ -1,7 +1,7 @@
 Run 12: make signoff from a clean checkout of release 1.0
 ========================================================
 
-Release 1.0 is commit 1f0cf40, tagged ``v1.0``. This run is ``make signoff THREADS=8`` in
+Release 1.0 is commit 1f0cf40. This run is ``make signoff THREADS=8`` in
 a fresh clone of that commit, with ``build/`` a link to an empty folder, so that every
 result comes from committed files alone. It ran from 16:04 to 17:54 on 2026-12-20, on
 the same machine as run 10, beside other jobs of six threads at most.
@@ -138,7 +138,7 @@ Other runs on this build
   ``g_lane[2].u_interp.diff1[15]_reg/D``, at 200.10 against 200, as on run 11's GDS. The
   kit's own antenna deck found no marker on run 11's GDS.
 - The test command (``.ci/run``) on a clean clone of commit 882bedb (the record's first
-  commit after the tag, with the antenna probe added), the usual Python first on the path
+  commit after the release, with the antenna probe added), the usual Python first on the path
   and an empty home folder: 6 steps passed.
 - The test command on a clean clone of commit 9f162fb, whose ``.ci/run``
   and flow equal the release's, with a system Python 3.13 that refuses user packages

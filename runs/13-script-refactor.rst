@@ -1,7 +1,7 @@
 Run 13: make signoff with the shared step runner, on run 12's build
 ===================================================================
 
-Commit 5a7288d, after the ``v1.0`` tag, moved the step runner of ``scripts/ci.sh`` and
+Commit 5a7288d, after release 1.0 (1f0cf40), moved the step runner of ``scripts/ci.sh`` and
 ``scripts/signoff_all.sh`` into ``scripts/steps.sh``, and gave the IR scripts one CSV
 reader and one report writer in ``scripts/ir_voltage.py``. No flow script changed. This
 run is ``make signoff THREADS=8`` in a fresh clone of 5a7288d, on a copy of run 12's build

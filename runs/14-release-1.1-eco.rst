@@ -83,6 +83,31 @@ The one upsizing is ``g_bank[0].u_bank.row_upper[6]_reg``, whose output release 
 at 4.0% below its capacitance limit; the timing ECO takes every driver within 5% to the
 next strength, as it did for one flop in release 1.0's own ECO.
 
+Bench and mutants
+-----------------
+
+The bench gained a twelfth run, ``+test=format``, written from the interface document: the
+``format`` case (several entries across segment boundaries, full-scale samples of both
+signs, every word compared with the model's), a ``FORMAT`` write while waiting and while
+playing (dropped, ``ERROR`` set, output unchanged), read-back, the idle bus in both
+formats, each reset alone in mid-traffic with the bit set, and an access in the first
+cycle after each reset ends. The ``csr`` run listed 0x07 among the unused addresses and
+expected zero back; 0x07 left that list. All twelve runs take 0.95 s of CPU together.
+
+``signoff run --only mutants`` on the patched sources with seeds 0, 2, 3 and 4 drew 36
+mutants in ``rtl/wrs_csr.sv`` and ``rtl/orbitar_wrs.sv``, five of them on lines the change
+touched. Every one was caught but one that the tool proved changes no output (the gather
+clock gate's enable). Two survived the first bench on seed 2 (``!stop_bit`` stuck at 1 in
+the ``BIST_START`` decode, ``cmd_start`` dropped from ``load_allow``); the ``format`` run
+now writes ``STOP`` with ``BIST_START`` and steps ``START`` and ``BIST_START`` one edge at a
+time, and catches both. No drawn mutant fell on the output register's mask, so ten
+hand-made variants of the change (idle words not inverted, bit 14 inverted, the format one
+edge late or early, ``FORMAT`` not reset, a write taken while playing, no ``ERROR``,
+read-back stuck at 0, written from data bit 1, ``cmd_bist`` dropped from ``load_allow``)
+were simulated in a scratch copy: the ``format`` run failed on each. Three survivors of
+``wrs_csr_sync`` change the held address and data only if the host breaks the handshake,
+which the interface document forbids, so no test written from it can catch them.
+
 Goals
 -----
 

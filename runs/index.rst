@@ -116,7 +116,7 @@ is the worst hold slack at the stage reached. Area is cells and macros.
      - not run to the end
      - 1,524,542
    * - :doc:`12-release-run`
-     - 1f0cf40 (``v1.0``), clean checkout
+     - 1f0cf40 (release 1.0), clean checkout
      - GDS, full sign-off, SIGNOFF PASS
      - +0.164
      - 0
