@@ -142,3 +142,12 @@ is the worst hold slack at the stage reached. Area is cells and macros.
      - 0 / 0
      - 0 / 0
      - 1,524,542 / 1,525,134
+   * - :doc:`15-release-run`
+     - c45dea6 brought forward to cd79417, clean checkout
+     - both releases to GDS, full sign-off of each, SIGNOFF PASS (figures: 1.0 / 1.1)
+     - +0.164 / +0.164
+     - 0 / 0
+     - +0.064 / +0.064 (fast)
+     - 0 / 0
+     - 0 / 0
+     - 1,524,542 / 1,525,134

@@ -13,55 +13,67 @@ The routed block of run 10, drawn by `scripts/layout_image.py` from its GDS: the
 SRAM banks in four groups along the long edges, the logic band between them, the
 TopMetal1 straps and the edge bars. The virus IR maps of both rails are in `handoff/`.
 
-**Status: signed off.** Run 10, `make signoff` on the closing build at commit 44ba8e3,
-ended in SIGNOFF PASS with 30 checks passed in every mode and corner, and the project's
-own ten checks passed on the same build. That build began as a clean clone of f748bf0 and
-was brought forward before its ECO stage ran; no flow file changed after that (the run
-record gives the detail). `signoff/pending` lists nothing. The hand-off set for the chip
-team is in `handoff/`, described in the integration notes.
+Release 1.1 adds a `FORMAT` register that switches the sample bus to offset binary. It
+was made as a functional ECO on release 1.0's signed-off database: the RTL change is the
+patch `eco/format.patch`, and the ECO stage brings only the changed logic into the final
+database of release 1.0, so that its placement, clock tree and routing stay as they were.
 
-Release 1.0 is commit 1f0cf40, tagged `v1.0`. Its RTL, flow, constraints and hand-off
-files are those of run 10 (commit 44ba8e3); the commits between the two add only
-documents, run records, the layout picture and virus IR maps drawn from run 10, and a
-virtual environment for the test command's Python packages in `.ci/run`. Run 12, `make
-signoff` from a clean checkout of `v1.0` with an empty build folder, ended in SIGNOFF PASS
-with 30 checks, and the own ten checks passed; it rebuilt the hand-off files byte for byte
-and measured every figure of the table below again with the same result
-(`runs/12-release-run.rst`). `signoff run signoff/orbitar_wrs.toml --release` passed with
-30 checks on run 10's build and again on run 12's (a release of this size leaves out the
-kit's extra DRC rules, which the ordinary sign-off of runs 10 and 12 ran clean). Run 11,
-the same as run 12 from a clean checkout of 44ba8e3, was stopped with its session before
-its DRC and own checks ended and has no verdict. Commits after the tag add the antenna
-probe below, documents, and a shared step runner and CSV reader for the scripts, which run
-13 ran through `make signoff` on run 12's build with the same figures
-(`runs/13-script-refactor.rst`).
+**Status: both releases signed off.** Run 15, `make signoff` from a clean checkout with
+an empty build folder and a Python without the project's packages (built at c45dea6 and
+brought forward to cd79417, which changed no input of the flow's stages), ended in
+SIGNOFF PASS for release 1.0 (31 checks) and for release 1.1 (31 checks, `frozen`
+against release 1.0's final database included), and the project's own ten checks passed
+on each build (`runs/15-release-run.rst`). `signoff/pending` lists nothing.
+
+| Release | Commit | Sign-off |
+|---|---|---|
+| 1.0 | 1f0cf40 | SIGNOFF PASS in runs 10 and 12, and again in runs 14 and 15 (`signoff/orbitar_wrs.toml`) |
+| 1.1 | cd79417 | SIGNOFF PASS in runs 14 and 15 (`signoff/orbitar_wrs_eco1.toml`) |
+
+Each release is marked by its commit; no file here rests on a tag. Release 1.0's RTL,
+flow, constraints and hand-off files are those of run 10 (commit 44ba8e3), and runs 12
+(`runs/12-release-run.rst`) and 15 rebuilt them byte for byte from clean checkouts. Its
+hand-off set is in `handoff/`, that of release 1.1 in `handoff/release_1.1/`, both
+described in the integration notes. `make signoff` builds release 1.0, then the ECO of
+release 1.1 on it, and signs off both. The one edit to release 1.0's flow files since
+the release removed a setting that no stage reads (run 14).
 
 ## Targets and results
 
-Every figure below is from run 10 (`runs/10-closing-run.rst`): `make signoff` on the
-closing build at commit 44ba8e3, whose flow files equal those of `v1.0`. Run 12 at
-1f0cf40 (`v1.0`) gave each of them again. The throughput, latency and cell rows come from
-the same runs' bench and synthesis.
+Release 1.0's figures are from run 14 (`runs/14-release-1.1-eco.rst`), equal to runs 10
+and 12; release 1.1's are from run 14's sign-off of the ECO build. Run 15, `make signoff`
+from a clean checkout, gave each of them again (`runs/15-release-run.rst`). The
+throughput, latency and cell rows come from the same runs' bench and synthesis.
 
-| Target | Limit | Measured | Status |
-|---|---|---|---|
-| Static IR drop per rail, 1.25 times virus power | 2% (1.6% at 1.0 times) | VDD 0.24%, VSS 0.21% (2.83, 2.57 mV) at 101.9 mW | met |
-| Drop at any clock-tree cell, same load | 1.5% (1.2%, 14.4 mV at 1.0 times) | 2.83 mV VDD, 2.56 mV VSS (`make check-clock-drop`) | met |
-| Setup, 1.08 V 125 C with OCV, func and mbist | slack >= 0 | +0.164 ns | met |
-| Setup, shift | slack >= 0 | +21.92 ns | met |
-| Hold, every mode, slow / typical / fast | slack >= 0 | +0.269 / +0.151 / +0.064 ns | met |
-| Clock pin slew, typical | 150 ps | 74.5 ps | met |
-| Skew within `clk_smp`, SRAM clock pins included | 0.6 ns | 0.402 ns slow, 0.244 ns fast (`make check-skew`) | met |
-| SRAM capture flop to its `A_DOUT` pin | 50 um | 25.1 um worst (`make check-floorplan`) | met |
-| Port budgets, uncertainty, derates, drivers, loads | the specification's | `sdc`, `constrained`, `exceptions` pass | met |
-| Throughput | one sample per lane per cycle | 3.0 samples per cycle at 3 lanes | met |
-| Trigger to first sample | at most 18 cycles, the same every time | 14 cycles at every trigger | met |
-| Cells | about 32,000 (ceiling 64,000) | 34,747 after synthesis | met |
-| Starting utilization | 52% | 52% at the floorplan, 61.2% routed | met |
-| DRC, LVS | clean | 0 markers (main and extra rules), clean | met |
-| Scan shift, four-state reset, on the routed netlist | no mismatch, no unknown output | 8 chains, 0 mismatches; 325 samples, none unknown | met |
-| Timing models against the routed block | 2% or 10 ps | worst 1.45 ps (`make check-timing-model`) | met |
-| Bench, gate simulation, coverage, mutants, equivalence | pass | pass; lines 99.5%, branches 98.0%, mutants 29 of 30 and 18 of 20 | met |
+| Target | Limit | Release 1.0 | Release 1.1 | Status |
+|---|---|---|---|---|
+| Static IR drop per rail, 1.25 times virus power | 2% (1.6% at 1.0 times) | VDD 0.24%, VSS 0.21% (2.83, 2.57 mV) at 101.9 mW | VDD 0.24%, VSS 0.21% (2.83, 2.58 mV) at 101.9 mW | met |
+| Drop at any clock-tree cell, same load | 1.5% (1.2%, 14.4 mV at 1.0 times) | 2.83 mV VDD, 2.56 mV VSS | 2.83 mV VDD, 2.56 mV VSS | met |
+| Setup, 1.08 V 125 C with OCV, func and mbist | slack >= 0 | +0.164 ns | +0.164 ns | met |
+| Setup, shift | slack >= 0 | +21.92 ns | +21.96 ns | met |
+| Hold, every mode, slow / typical / fast | slack >= 0 | +0.269 / +0.151 / +0.064 ns | +0.269 / +0.149 / +0.064 ns | met |
+| Clock pin slew, typical | 150 ps | 74.5 ps | 74.5 ps | met |
+| Skew within `clk_smp`, SRAM clock pins included | 0.6 ns | 0.402 ns slow, 0.244 ns fast | 0.402 ns slow, 0.243 ns fast | met |
+| SRAM capture flop to its `A_DOUT` pin | 50 um | 25.1 um worst | 25.1 um worst | met |
+| Port budgets, uncertainty, derates, drivers, loads | the specification's | `sdc`, `constrained`, `exceptions` pass | the same | met |
+| Throughput | one sample per lane per cycle | 3.0 samples per cycle at 3 lanes | the same | met |
+| Trigger to first sample | at most 18 cycles, the same every time | 14 cycles at every trigger | the same, in both formats | met |
+| Cells | about 32,000 (ceiling 64,000) | 34,747 after synthesis | 34,867 after synthesis of the patched RTL; the ECO adds 91 cells to release 1.0's layout and removes 36 | met |
+| Starting utilization | 52% | 52% at the floorplan, 61.2% routed | 61.2% routed | met |
+| DRC, LVS | clean | 0 markers (main and extra rules), clean | the same | met |
+| Scan shift, four-state reset, on the routed netlist | no mismatch, no unknown output | 8 chains, 0 mismatches; 325 samples, none unknown | 8 chains (the new flop on chain 3), 0 mismatches; 325 samples, none unknown | met |
+| Timing models against the routed block | 2% or 10 ps | worst 1.45 ps | worst 1.45 ps | met |
+| Bench, gate simulation, coverage, mutants, equivalence | pass | pass; lines 99.5%, branches 98.0%, mutants 29 of 30 and 18 of 20 | pass with the `format` run; lines 99.5%, branches 98.0%, mutants 29 of 30 and 18 of 20 | met |
+
+The ECO's own goals, with bounds derived from the patch before the sign-off run (run 14):
+
+| Goal | Bound | Release 1.1 |
+|---|---|---|
+| Cells added | 95 | 91 |
+| Cells removed | 36 | 36 |
+| Cells moved | 3 | 1 (resized by the timing ECO) |
+| Nets rerouted | 705 | 473 |
+| Start cells kept in place (`frozen`: ports, pins, pin order, outline, placement) | every one but the 37 listed | passed |
 
 ## Open items
 
@@ -74,13 +86,17 @@ the same runs' bench and synthesis.
   (19 nets over 8), which the sign-off does not. The ECO upsizes the worst driver instead.
 - OpenSTA's list of capacitance violators left out a pin 0.3 fF over its limit; the ECO
   reads the worst pin from the verbose report.
-- Antennas with drivers left out (`make check-antenna-strict`, outside `make signoff`): one
-  net, `_01193_` into `g_lane[2].u_interp.diff1[15]_reg/D`, stands at a cumulative ratio
-  of 200.10 against 200 in the GDS of runs 11 and 12. Its driver joins it on the same
-  metals, so the kit's deck and the sign-off pass it; it was not repaired (integration
-  notes, Antennas).
+- Antennas with drivers left out (`make check-antenna-strict`, outside `make signoff`):
+  one net, `_01193_` into `g_lane[2].u_interp.diff1[15]_reg/D`, stands at a cumulative
+  ratio of 200.10 against 200 in the GDS of release 1.0 (runs 11 and 12) and of release
+  1.1 (run 14), which did not touch it. Its driver joins it on the same metals, so the
+  kit's deck and the sign-off pass it; it was not repaired (integration notes, Antennas).
 - Repeated code: the detailed-route and antenna loop stands in both `flow/route.tcl` and
-  `flow/eco.tcl` (seven lines), left as it is so that the flow of `v1.0` stays unchanged.
+  `flow/eco.tcl` (seven lines), and the lock-and-legalize loop of `eco/patch.tcl` repeats
+  that of `flow/eco.tcl` (nine lines), left so that release 1.0's flow stays unchanged.
+- Release 1.1's bench does not test a `FORMAT` write in the 11 cycles after `PLAYING`
+  falls at the end of a stretch, and it checks idle words loosely between a refused
+  `FORMAT` write and the next read of the register (run 14 lists these).
 
 ## RTL freeze
 
@@ -97,18 +113,23 @@ cell and macro area at 4:1: die 3,417.12 x 854.28 um, core from (10.08, 60.48) t
 ## Using it
 
 The tools are those of the machine: Yosys (with read_slang), OpenROAD, Verilator, Icarus
-Verilog, KLayout, Python 3 with pytest (and matplotlib for the IR maps), and the installed
-sign-off command `signoff`,
-which judges every check of the design. Only a run of `signoff` that ends in SIGNOFF PASS
+Verilog, KLayout, GNU patch, Python 3 with its venv module, and the installed sign-off
+command `signoff`, which judges every check of the design. The Python packages that the
+scripts and model tests use (matplotlib, NumPy, pytest and what they pull in) are installed
+by `make venv` into `build/venv` at the versions of `requirements.txt`; every target that
+needs them does this first. Only a run of `signoff` that ends in SIGNOFF PASS
 is a sign-off. The kit is IHP SG13G2 in `$PDK_ROOT` (default `/opt/pdk`), and the flow uses
 the OpenROAD flow scripts' platform files in `$FLOW_HOME` (default `/opt/orfs/flow`) in
 place.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, run by `.ci/run`: model tests, case files against their generator, `signoff --only lock,design,bench,coverage,mutants`, the flow through placement with its constraint checks, the floorplan check, and `signoff --early` on the placed database |
+| `make ci` | The test command, run by `.ci/run`: model tests, case files against their generator, `signoff --only lock,design,bench,coverage,mutants` for release 1.0 and for the patched copy of release 1.1 (with its model tests and case files), the flow through placement with its constraint checks, the floorplan check, and `signoff --early` on the placed database |
 | `make flow` | Synthesis through detailed placement, timing per mode, the floorplan check |
-| `make signoff` | The whole flow to GDS, the hand-off views, `signoff run` in every mode and corner, then the project's own checks: skew, clock-cell drop, IR maps and per-layer breakdown, scan shift and four-state reset on the routed netlist, floorplan, and the timing models against the routed block |
+| `make signoff` | The whole flow to GDS and the ECO of release 1.1 on it, then for each release the hand-off views, `signoff run` in every mode and corner, and the project's own checks: skew, clock-cell drop, IR maps and per-layer breakdown, scan shift and four-state reset on the routed netlist, floorplan, and the timing models against the routed block |
+| `make eco1` | Release 1.1: the patched copy of the sources (`make eco1-source`), its synthesis, the ECO patch of release 1.0's final database, and the timing ECO, final and GDS stages on it, in `build/orbitar_wrs_eco1` |
+| `make eco1-views`, `make eco1-handoff`, `make eco1-handoff-maps` | Release 1.1's views, and its hand-off set in `handoff/release_1.1/` |
+| `make compare-release-models` | Port arcs of release 1.1's timing models against release 1.0's |
 | `make views` | LEF abstract with antenna values, Liberty for the slow, typical and fast corners, SPEF per corner, netlists, GDS, SDC of each mode and the pin order, of the final block |
 | `make handoff`, `make handoff-maps` | Copy the views and the virus IR maps that the chip team receives into `handoff/` |
 | `make eco` | The timing ECO stage on the routed database, part of the flow |
@@ -138,5 +159,6 @@ development machines) or let `make` create it.
 | `tests/cases/` | Generated command scripts and expected output words |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, settings by stage, SDC by mode |
 | `scripts/` | Content stamps for make, floorplan and constraint checks, CI steps |
-| `signoff/` | Sign-off configuration, the locked limits and the pending list |
-| `handoff/` | Generated hand-off set: LEF abstract, Liberty models, pin order, virus IR maps |
+| `eco/` | Release 1.1: the RTL and bench patch, the script that applies it to a copy of the sources, and the ECO stage |
+| `signoff/` | Sign-off configurations of both releases, their shared settings, the locked limits and the pending list |
+| `handoff/` | Generated hand-off set of release 1.0: LEF abstract, Liberty models, pin order, virus IR maps; `handoff/release_1.1/` that of release 1.1 |
