@@ -21,9 +21,10 @@ database of release 1.0, so that its placement, clock tree and routing stay as t
 **Status: both releases signed off.** Run 15, `make signoff` from a clean checkout with
 an empty build folder and a Python without the project's packages (built at c45dea6 and
 brought forward to cd79417, which changed no input of the flow's stages), ended in
-SIGNOFF PASS for release 1.0 (31 checks) and for release 1.1 (31 checks, `frozen`
+SIGNOFF PASS for release 1.0 (30 checks) and for release 1.1 (31 checks, `frozen`
 against release 1.0's final database included), and the project's own ten checks passed
-on each build (`runs/15-release-run.rst`). `signoff/pending` lists nothing.
+on each build (`runs/15-release-run.rst`). The lock check cannot run in a clone outside
+the workspace; it passed for both configurations in run 14. `signoff/pending` lists nothing.
 
 | Release | Commit | Sign-off |
 |---|---|---|
