@@ -39,9 +39,11 @@ export TMPDIR := /tmp
 # rewrites its stamp only when the hash differs.
 
 STAMP = $(PYTHON) scripts/content_stamp.py
+# Folder of the stage scripts; the four-lane derivative runs a patched copy
+FLOW ?= flow
 OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS)
-FLOW_COMMON = flow/settings.tcl flow/open.tcl
-SDC_FILES = flow/sdc/clocks.sdc flow/sdc/ports.sdc flow/sdc/func.sdc flow/sdc/shift.sdc flow/sdc/mbist.sdc
+FLOW_COMMON = $(FLOW)/settings.tcl $(FLOW)/open.tcl
+SDC_FILES = $(FLOW)/sdc/clocks.sdc $(FLOW)/sdc/ports.sdc $(FLOW)/sdc/func.sdc $(FLOW)/sdc/shift.sdc $(FLOW)/sdc/mbist.sdc
 MODES = func shift mbist
 
 $(BUILD)/stamps/%.hash: FORCE | $(VENV_READY)
@@ -58,77 +60,77 @@ $(VENV_READY): requirements.txt
 	touch $@
 
 # Synthesis
-$(BUILD)/stamps/synth.hash: flow/synth.tcl flow/settings.tcl $(RTL_FILES)
+$(BUILD)/stamps/synth.hash: $(FLOW)/synth.tcl $(FLOW)/settings.tcl $(RTL_FILES)
 $(BUILD)/1_synth.v: $(BUILD)/stamps/synth.hash
 	@test -n "$(RTL_FILES)" || { echo "no RTL files listed in design.json"; exit 1; }
 	rm -f $@
-	$(YOSYS) -q -l $(BUILD)/logs/1_synth.log -c flow/synth.tcl
+	$(YOSYS) -q -l $(BUILD)/logs/1_synth.log -c $(FLOW)/synth.tcl
 
 # Floorplan, macros and pins
-$(BUILD)/stamps/floorplan.hash: flow/floorplan.tcl $(FLOW_COMMON) $(SDC_FILES) $(BUILD)/1_synth.v
+$(BUILD)/stamps/floorplan.hash: $(FLOW)/floorplan.tcl $(FLOW_COMMON) $(SDC_FILES) $(BUILD)/1_synth.v
 $(BUILD)/2_floorplan.odb: $(BUILD)/stamps/floorplan.hash
 	rm -f $@
-	$(OPENROAD_RUN) -log $(BUILD)/logs/2_floorplan.log flow/floorplan.tcl
+	$(OPENROAD_RUN) -log $(BUILD)/logs/2_floorplan.log $(FLOW)/floorplan.tcl
 
 # Scan flop replacement, ahead of the grid because scan_replace fails on a
 # database that already has one
-$(BUILD)/stamps/scan.hash: flow/scan.tcl $(FLOW_COMMON) $(SDC_FILES) $(BUILD)/2_floorplan.odb
+$(BUILD)/stamps/scan.hash: $(FLOW)/scan.tcl $(FLOW_COMMON) $(SDC_FILES) $(BUILD)/2_floorplan.odb
 $(BUILD)/3_scan.odb: $(BUILD)/stamps/scan.hash
 	rm -f $@
-	$(OPENROAD_RUN) -log $(BUILD)/logs/3_scan.log flow/scan.tcl
+	$(OPENROAD_RUN) -log $(BUILD)/logs/3_scan.log $(FLOW)/scan.tcl
 
 # Power grid
-$(BUILD)/stamps/grid.hash: flow/grid.tcl $(FLOW_COMMON) $(BUILD)/3_scan.odb
+$(BUILD)/stamps/grid.hash: $(FLOW)/grid.tcl $(FLOW_COMMON) $(BUILD)/3_scan.odb
 $(BUILD)/4_grid.odb: $(BUILD)/stamps/grid.hash
 	rm -f $@
-	$(OPENROAD_RUN) -log $(BUILD)/logs/4_grid.log flow/grid.tcl
+	$(OPENROAD_RUN) -log $(BUILD)/logs/4_grid.log $(FLOW)/grid.tcl
 
 # Global placement
-$(BUILD)/stamps/place.hash: flow/place.tcl $(FLOW_COMMON) $(SDC_FILES) $(BUILD)/4_grid.odb
+$(BUILD)/stamps/place.hash: $(FLOW)/place.tcl $(FLOW_COMMON) $(SDC_FILES) $(BUILD)/4_grid.odb
 $(BUILD)/5_place.odb: $(BUILD)/stamps/place.hash
 	rm -f $@
-	$(OPENROAD_RUN) -log $(BUILD)/logs/5_place.log flow/place.tcl
+	$(OPENROAD_RUN) -log $(BUILD)/logs/5_place.log $(FLOW)/place.tcl
 
 # Scan chains stitched by location
-$(BUILD)/stamps/stitch.hash: flow/stitch.tcl $(FLOW_COMMON) $(SDC_FILES) $(BUILD)/5_place.odb
+$(BUILD)/stamps/stitch.hash: $(FLOW)/stitch.tcl $(FLOW_COMMON) $(SDC_FILES) $(BUILD)/5_place.odb
 $(BUILD)/6_stitch.odb: $(BUILD)/stamps/stitch.hash
 	rm -f $@
-	$(OPENROAD_RUN) -log $(BUILD)/logs/6_stitch.log flow/stitch.tcl
+	$(OPENROAD_RUN) -log $(BUILD)/logs/6_stitch.log $(FLOW)/stitch.tcl
 
 # Electrical repair and detailed placement
-$(BUILD)/stamps/repair.hash: flow/repair.tcl $(FLOW_COMMON) $(SDC_FILES) $(BUILD)/6_stitch.odb
+$(BUILD)/stamps/repair.hash: $(FLOW)/repair.tcl $(FLOW_COMMON) $(SDC_FILES) $(BUILD)/6_stitch.odb
 $(BUILD)/7_repair.odb: $(BUILD)/stamps/repair.hash
 	rm -f $@
-	$(OPENROAD_RUN) -log $(BUILD)/logs/7_repair.log flow/repair.tcl
+	$(OPENROAD_RUN) -log $(BUILD)/logs/7_repair.log $(FLOW)/repair.tcl
 
 # Timing at the slow corner, one session per mode
-$(BUILD)/stamps/timing_%.hash: flow/report_timing.tcl $(FLOW_COMMON) $(SDC_FILES) $(BUILD)/7_repair.odb FORCE | $(VENV_READY)
+$(BUILD)/stamps/timing_%.hash: $(FLOW)/report_timing.tcl $(FLOW_COMMON) $(SDC_FILES) $(BUILD)/7_repair.odb FORCE | $(VENV_READY)
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 $(BUILD)/reports/timing_%.txt: $(BUILD)/stamps/timing_%.hash
 	@mkdir -p $(BUILD)/reports
 	rm -f $@
-	MODE=$* $(OPENROAD_RUN) -log $(BUILD)/logs/timing_$*.log flow/report_timing.tcl
+	MODE=$* $(OPENROAD_RUN) -log $(BUILD)/logs/timing_$*.log $(FLOW)/report_timing.tcl
 
 # Clock tree and the stages after it, with the slow and fast corners
-FLOW_CORNERS = flow/settings.tcl flow/open_corners.tcl
+FLOW_CORNERS = $(FLOW)/settings.tcl $(FLOW)/open_corners.tcl
 
-$(BUILD)/stamps/cts.hash: flow/cts.tcl $(FLOW_CORNERS) $(SDC_FILES) $(BUILD)/7_repair.odb
+$(BUILD)/stamps/cts.hash: $(FLOW)/cts.tcl $(FLOW_CORNERS) $(SDC_FILES) $(BUILD)/7_repair.odb
 $(BUILD)/8_cts.odb: $(BUILD)/stamps/cts.hash
 	rm -f $@
-	$(OPENROAD_RUN) -log $(BUILD)/logs/8_cts.log flow/cts.tcl
+	$(OPENROAD_RUN) -log $(BUILD)/logs/8_cts.log $(FLOW)/cts.tcl
 
 # Global route, antennas and fill
-$(BUILD)/stamps/groute.hash: flow/groute.tcl $(FLOW_CORNERS) $(SDC_FILES) $(BUILD)/8_cts.odb
+$(BUILD)/stamps/groute.hash: $(FLOW)/groute.tcl $(FLOW_CORNERS) $(SDC_FILES) $(BUILD)/8_cts.odb
 $(BUILD)/9_groute.odb: $(BUILD)/stamps/groute.hash
 	rm -f $@
-	$(OPENROAD_RUN) -log $(BUILD)/logs/9_groute.log flow/groute.tcl
+	$(OPENROAD_RUN) -log $(BUILD)/logs/9_groute.log $(FLOW)/groute.tcl
 
 ifndef ECO_BASE
 # Detailed route
-$(BUILD)/stamps/route.hash: flow/route.tcl $(FLOW_CORNERS) $(BUILD)/9_groute.odb
+$(BUILD)/stamps/route.hash: $(FLOW)/route.tcl $(FLOW_CORNERS) $(BUILD)/9_groute.odb
 $(BUILD)/10_route.odb: $(BUILD)/stamps/route.hash
 	rm -f $@
-	$(OPENROAD_RUN) -log $(BUILD)/logs/10_route.log flow/route.tcl
+	$(OPENROAD_RUN) -log $(BUILD)/logs/10_route.log $(FLOW)/route.tcl
 else
 # Functional ECO: the new logic of the patched synthesis, placed and routed
 # globally on the final database of the build ECO_BASE. The timing ECO, final
@@ -150,18 +152,18 @@ endif
 
 # Timing ECO on the routed database. Extraction rewrites the wires it
 # reads, so the parasitics before and after come from sessions of their own.
-$(BUILD)/stamps/eco.hash: flow/eco.tcl flow/extraction.tcl $(FLOW_CORNERS) $(SDC_FILES) $(BUILD)/10_route.odb
+$(BUILD)/stamps/eco.hash: $(FLOW)/eco.tcl $(FLOW)/extraction.tcl $(FLOW_CORNERS) $(SDC_FILES) $(BUILD)/10_route.odb
 $(BUILD)/11_eco.odb: $(BUILD)/stamps/eco.hash
 	rm -f $@
-	EXTRACT="$(BUILD)/10_route.odb before" $(OPENROAD_RUN) -log $(BUILD)/logs/11_eco_before.log flow/eco.tcl
-	$(OPENROAD_RUN) -log $(BUILD)/logs/11_eco.log flow/eco.tcl
-	EXTRACT="$@ after" $(OPENROAD_RUN) -log $(BUILD)/logs/11_eco_after.log flow/eco.tcl
+	EXTRACT="$(BUILD)/10_route.odb before" $(OPENROAD_RUN) -log $(BUILD)/logs/11_eco_before.log $(FLOW)/eco.tcl
+	$(OPENROAD_RUN) -log $(BUILD)/logs/11_eco.log $(FLOW)/eco.tcl
+	EXTRACT="$@ after" $(OPENROAD_RUN) -log $(BUILD)/logs/11_eco_after.log $(FLOW)/eco.tcl
 
 # Final database, DEF and netlist
-$(BUILD)/stamps/final.hash: flow/final.tcl flow/extraction.tcl $(FLOW_CORNERS) $(SDC_FILES) $(BUILD)/11_eco.odb
+$(BUILD)/stamps/final.hash: $(FLOW)/final.tcl $(FLOW)/extraction.tcl $(FLOW_CORNERS) $(SDC_FILES) $(BUILD)/11_eco.odb
 $(BUILD)/final.odb: $(BUILD)/stamps/final.hash
 	rm -f $@ $(BUILD)/final.def $(BUILD)/final.v
-	$(OPENROAD_RUN) -log $(BUILD)/logs/final.log flow/final.tcl
+	$(OPENROAD_RUN) -log $(BUILD)/logs/final.log $(FLOW)/final.tcl
 $(BUILD)/final.def $(BUILD)/final.v: $(BUILD)/final.odb
 	test -f $@
 
@@ -180,6 +182,18 @@ $(BUILD)/final.gds: $(BUILD)/stamps/gds.hash
 	    -rd lefs="$(STREAM_LEFS)" -rd gds="$(STREAM_GDS)" -rd map=$(PLATFORM_DIR)/sg13g2.map \
 	    -rd out=$@ 2>&1 | tee $(BUILD)/logs/gds.log
 	test -f $@
+
+# Picture of a placed database, macros and named cells by group
+PLACEMENT_ODB ?= $(BUILD)/7_repair.odb
+PLACEMENT_PNG ?= $(BUILD)/reports/placement.png
+PLACEMENT_TITLE ?= orbitar_wrs, placed
+
+.PHONY: placement-picture
+placement-picture: | $(VENV_READY)
+	@mkdir -p $(BUILD)/reports $(BUILD)/logs
+	ODB=$(PLACEMENT_ODB) OUT=$(BUILD)/reports/placement_cells.csv \
+	    $(OPENROAD_RUN) -log $(BUILD)/logs/placement_cells.log scripts/placement_cells.tcl
+	$(PYTHON) scripts/placement_map.py $(BUILD)/reports/placement_cells.csv $(PLACEMENT_PNG) --title "$(PLACEMENT_TITLE)"
 
 # Layout picture for the documents
 doc/layout.png: scripts/layout_image.py $(BUILD)/final.gds
@@ -209,12 +223,12 @@ flow: timing check-floorplan
 
 # Constraints of every mode against the placed and stitched design: every
 # object named must exist and every endpoint must be constrained.
-$(BUILD)/stamps/constraints_%.hash: flow/check_constraints.tcl scripts/check_constraints.py $(FLOW_COMMON) $(SDC_FILES) $(BUILD)/6_stitch.odb FORCE | $(VENV_READY)
+$(BUILD)/stamps/constraints_%.hash: $(FLOW)/check_constraints.tcl scripts/check_constraints.py $(FLOW_COMMON) $(SDC_FILES) $(BUILD)/6_stitch.odb FORCE | $(VENV_READY)
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 $(BUILD)/reports/constraints_%.txt: $(BUILD)/stamps/constraints_%.hash
 	@mkdir -p $(BUILD)/reports
 	rm -f $@
-	MODE=$* $(OPENROAD_RUN) -log $(BUILD)/logs/constraints_$*.log flow/check_constraints.tcl
+	MODE=$* $(OPENROAD_RUN) -log $(BUILD)/logs/constraints_$*.log $(FLOW)/check_constraints.tcl
 	$(PYTHON) scripts/check_constraints.py $* $(BUILD)/logs/constraints_$*.log $@
 
 # Floorplan and scan targets on the repaired placement, or for an ECO, which
@@ -319,6 +333,63 @@ eco1-handoff: eco1
 eco1-handoff-maps:
 	$(ECO_MAKE) HANDOFF_DIR=handoff/release_1.1 handoff-maps
 
+# ---------------------------------------------------------------------------
+# Four-lane derivative: release 1.1's sources with the default of LANES set
+# to 4 by lanes4/lanes.patch, laid out afresh in an outline of its own,
+# which the floorplan stage derives from its netlist, by a copy of the
+# stage scripts with lanes4/flow.patch. The flow's stamps follow content,
+# so nothing of releases 1.0 and 1.1 reruns for it.
+
+LANES4_BUILD ?= build/orbitar_wrs_4lane
+LANES4_PATCHES = $(ECO_PATCH) lanes4/lanes.patch
+LANES4_SOURCE = $(LANES4_BUILD)/src
+LANES4_FLOW = $(LANES4_BUILD)/flow
+LANES4_SIGNOFF_OUT ?= build/signoff/orbitar_wrs_4lane
+LANES4_MAKE = $(MAKE) BUILD=$(LANES4_BUILD) FLOW=$(LANES4_FLOW) SIGNOFF_OUT=$(LANES4_SIGNOFF_OUT) \
+    RTL_FILES="$$(python3 scripts/design_files.py $(LANES4_SOURCE)/design.json)"
+
+$(LANES4_BUILD)/stamps/source.hash: eco/make_source.py $(LANES4_PATCHES) $(ECO_COPIED) FORCE | $(VENV_READY)
+	@mkdir -p $(LANES4_BUILD)/stamps
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+$(LANES4_SOURCE)/design.json: $(LANES4_BUILD)/stamps/source.hash
+	$(PYTHON) eco/make_source.py $(foreach patch,$(LANES4_PATCHES),--patch $(patch)) --out $(LANES4_SOURCE)
+
+# The derivative's stage scripts: a copy of flow/ with lanes4/flow.patch
+$(LANES4_BUILD)/stamps/flow.hash: lanes4/flow.patch $(wildcard flow/*.tcl flow/sdc/*.sdc) FORCE | $(VENV_READY)
+	@mkdir -p $(LANES4_BUILD)/stamps
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+$(LANES4_FLOW)/place.tcl: $(LANES4_BUILD)/stamps/flow.hash
+	rm -rf $(LANES4_FLOW)
+	cp -r flow $(LANES4_FLOW)
+	patch -p1 --batch --forward --no-backup-if-mismatch -d $(LANES4_BUILD) < lanes4/flow.patch
+
+.PHONY: lanes4-source lanes4-synth lanes4-place lanes4 signoff-4lane
+lanes4-source: $(LANES4_SOURCE)/design.json $(LANES4_FLOW)/place.tcl
+lanes4-synth: lanes4-source
+	$(LANES4_MAKE) synth
+# Through repaired placement, with the constraint checks, the slow-corner
+# timing of each mode and the floorplan check
+lanes4-place: lanes4-source
+	$(LANES4_MAKE) ci-flow flow
+lanes4: lanes4-source
+	$(LANES4_MAKE) $(LANES4_BUILD)/1_synth.v $(LANES4_BUILD)/final.odb $(LANES4_BUILD)/final.gds
+
+# The derivative's sign-off run and the project's own checks on its build
+signoff-4lane: lanes4
+	@mkdir -p $(dir $(LANES4_SIGNOFF_OUT))
+	bash scripts/signoff_all.sh $(LANES4_BUILD) $(LANES4_SIGNOFF_OUT) signoff/orbitar_wrs_4lane.toml \
+	    FLOW=$(LANES4_FLOW) SIGNOFF_OUT=$(LANES4_SIGNOFF_OUT) TAP_SOURCES=signoff/orbitar_wrs_4lane.toml \
+	    RTL_FILES="$$(python3 scripts/design_files.py $(LANES4_SOURCE)/design.json)" \
+	    2>&1 | tee $(LANES4_SIGNOFF_OUT).log
+
+# Pictures of the derivative: placed, with the cells by group, and routed
+.PHONY: lanes4-pictures
+lanes4-pictures: doc/layout_4lane.png
+	$(LANES4_MAKE) PLACEMENT_PNG=doc/placement_4lane.png PLACEMENT_TITLE="orbitar_wrs, four lanes, placed" placement-picture
+doc/layout_4lane.png: scripts/layout_image.py $(LANES4_BUILD)/final.gds
+	$(KLAYOUT) -zz -r scripts/layout_image.py -rd gds=$(LANES4_BUILD)/final.gds \
+	    -rd layers=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp -rd out=$@
+
 # Port arcs of release 1.1's committed timing models against release 1.0's
 .PHONY: compare-release-models
 compare-release-models: | $(VENV_READY)
@@ -400,11 +471,13 @@ ir-map: | $(VENV_READY)
 	$(PYTHON) scripts/ir_map.py $(IR_DIR)/VDD.voltage.csv $(BUILD)/reports/ir_VDD.png $(IR_MAP_OPTIONS)
 	$(PYTHON) scripts/ir_map.py $(IR_DIR)/VSS.voltage.csv $(BUILD)/reports/ir_VSS.png $(IR_MAP_OPTIONS)
 
-# Current of each supply tap from a sign-off run's current files
+# Current of each supply tap from a sign-off run's current files, with the
+# taps of TAP_SOURCES
+TAP_SOURCES ?= signoff/orbitar_wrs.limits.toml
 .PHONY: tap-currents
 tap-currents: | $(VENV_READY)
 	@mkdir -p $(BUILD)/reports
-	$(PYTHON) scripts/tap_currents.py --ir-dir $(IR_DIR) --limits signoff/orbitar_wrs.limits.toml \
+	$(PYTHON) scripts/tap_currents.py --ir-dir $(IR_DIR) --limits $(TAP_SOURCES) \
 	    --power-mw $(IR_POWER_MW) --report $(BUILD)/reports/tap_currents.txt
 
 # The cell list comes from IR_ODB, so it must be the database that IR_DIR

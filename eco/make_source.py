@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Copy the sources that an ECO patch changes, apply it, and point design.json at the copy."""
+"""Copy the sources, apply patches in the order given, and point design.json at the copy."""
 
 import argparse
 import json
@@ -13,7 +13,8 @@ COPIED = ["design.json", "rtl", "tb", "model", "tests/cases"]
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--patch", required=True)
+    parser.add_argument("--patch", required=True, action="append",
+                        help="patch for patch -p1; repeat to apply several in order")
     parser.add_argument("--out", required=True, help="folder of the patched copy, relative to the root")
     args = parser.parse_args()
 
@@ -30,12 +31,13 @@ def main():
             (out / name).parent.mkdir(parents=True, exist_ok=True)
             shutil.copyfile(source, out / name)
 
-    with open(args.patch, "rb") as patch:
-        result = subprocess.run(["patch", "-p1", "--batch", "--forward", "--no-backup-if-mismatch", "-d", str(out)],
-                                stdin=patch, capture_output=True, text=True)
-    print(result.stdout, end="")
-    if result.returncode != 0:
-        sys.exit(f"make_source.py: {args.patch} does not apply\n{result.stderr}")
+    for patch_name in args.patch:
+        with open(patch_name, "rb") as patch:
+            result = subprocess.run(["patch", "-p1", "--batch", "--forward", "--no-backup-if-mismatch", "-d", str(out)],
+                                    stdin=patch, capture_output=True, text=True)
+        print(result.stdout, end="")
+        if result.returncode != 0:
+            sys.exit(f"make_source.py: {patch_name} does not apply\n{result.stderr}")
 
     # The checks run from the project root, so every source path gets the
     # copy's folder in front. Documents and flow files stay the project's.

@@ -57,6 +57,60 @@ lassign $core core_x1 core_y1 core_x2 core_y2
 lassign $die die_x1 die_y1 die_x2 die_y2
 set halo [dbu $macro_halo_um]
 
+# Outline: margins, row and site grid, aspect ratio
+set margins [list [expr {$core_x1 - $die_x1}] [expr {$core_y1 - $die_y1}] \
+    [expr {$die_x2 - $core_x2}] [expr {$die_y2 - $core_y2}]]
+set margin_target [list [dbu $margin_short_um] [dbu $margin_long_um] [dbu $margin_short_um] [dbu $margin_long_um]]
+result [expr {$margins eq $margin_target}] outline_margins \
+    "west, south, east, north [join [lmap margin $margins {microns $margin}] {, }] um, target $margin_short_um and $margin_long_um um"
+
+set core_width [expr {$core_x2 - $core_x1}]
+set core_height [expr {$core_y2 - $core_y1}]
+set site [dbu $site_width]
+set row [dbu $row_height]
+result [expr {$core_width % $site == 0 && $core_height % $row == 0}] outline_grid \
+    [format "core %.2f x %.2f um, %g sites of %.2f um by %g rows of %.2f um" [microns $core_width] \
+        [microns $core_height] [expr {double($core_width) / $site}] $site_width \
+        [expr {double($core_height) / $row}] $row_height]
+
+# The floorplan fits the width to the height after rounding the height to
+# rows, so only the site rounding shows: the width exceeds the ratio times
+# the height by less than one site.
+set die_height [expr {$die_y2 - $die_y1}]
+set excess [expr {$die_x2 - $die_x1 - $die_aspect_ratio * $die_height}]
+set aspect_tolerance [expr {double($site) / $die_height}]
+result [expr {$excess >= 0 && $excess <= $site}] outline_aspect \
+    [format "%.5f to 1, target %.5f to %.5f (one site over the die height)" \
+        [expr {double($die_x2 - $die_x1) / $die_height}] $die_aspect_ratio [expr {$die_aspect_ratio + $aspect_tolerance}]]
+
+# Starting utilization: the synthesized area, macros included, over the
+# core. Rounding adds less than a row to the height and less than ratio
+# rows and a site to the width, which sets the lower bound.
+set stat_file [file join $build reports synth_stat.txt]
+set synth_area ""
+if {[file readable $stat_file]} {
+    set channel [open $stat_file]
+    set stat [read $channel]
+    close $channel
+    foreach {line module area} [regexp -all -inline -line {Chip area for module '\\?([^']+)': +(\S+)} $stat] {
+        if {$module eq $design && [string is double -strict $area]} { set synth_area $area }
+    }
+}
+if {![file readable $stat_file]} {
+    result 0 outline_utilization "cannot read $stat_file"
+} elseif {$synth_area eq ""} {
+    result 0 outline_utilization "no chip area of $design in $stat_file"
+} else {
+    set core_area_um2 [expr {[microns $core_width] * [microns $core_height]}]
+    set lowest_utilization [expr {$core_utilization * ([microns $core_width] - $die_aspect_ratio * $row_height - $site_width)
+        * ([microns $core_height] - $row_height) / $core_area_um2}]
+    set start_utilization [expr {$synth_area / $core_area_um2}]
+    result [expr {$start_utilization >= $lowest_utilization && $start_utilization <= $core_utilization}] outline_utilization \
+        [format "%.2f%% at the start, %.0f um2 synthesized in %.0f um2 of core, target %.2f%% to %.2f%%" \
+            [expr {100 * $start_utilization}] $synth_area $core_area_um2 [expr {100 * $lowest_utilization}] \
+            [expr {100 * $core_utilization}]]
+}
+
 # Macros: bank groups, orientation, flush edges and spacing
 set macros {}
 set cells {}
@@ -221,6 +275,36 @@ foreach {name region} $regions {
             [microns $x1] [microns $y1] [microns $x2] [microns $y2] [expr {100 * $region_utilization_limit}]]
 }
 
+# Lane order: lower lanes west of the rotator, upper lanes east, the middle
+# lane of an odd count free. The rotator is placed by its window registers.
+# The gather's control delay line is left out, since it sits with the
+# sequencer and says nothing of where the data turns.
+proc median {values} {
+    set values [lsort -integer $values]
+    return [lindex $values [expr {[llength $values] / 2}]]
+}
+
+set rotator_xs {}
+foreach inst $cells {
+    if {[string match u_gather.window* [$inst getName]]} { lappend rotator_xs [lindex [$inst getLocation] 0] }
+}
+set lane_count [dict size $lanes]
+if {![llength $rotator_xs] || !$lane_count} {
+    result 0 lane_order "[llength $rotator_xs] rotator cells and $lane_count lanes found by name"
+} else {
+    set rotator_x [median $rotator_xs]
+    set positions {}
+    set wrong_side 0
+    foreach lane [lsort -integer [dict keys $lanes]] {
+        set x [median [lmap point [dict get $lanes $lane] {lindex $point 0}]]
+        set side [expr {$lane < $lane_count / 2 ? "west" : $lane >= ($lane_count + 1) / 2 ? "east" : "free"}]
+        if {($side eq "west" && $x >= $rotator_x) || ($side eq "east" && $x <= $rotator_x)} { incr wrong_side }
+        lappend positions [format "lane %d %.1f um (%s)" $lane [microns $x] $side]
+    }
+    result [expr {$wrong_side == 0}] lane_order [format "median x: rotator %.1f um, %s, %d on the wrong side" \
+        [microns $rotator_x] [join $positions ", "] $wrong_side]
+}
+
 # Pin sides and the sample bus order
 proc pin_box {bterm} {
     set pins [$bterm getBPins]
@@ -256,6 +340,22 @@ foreach name $sample_bus {
     set previous [lindex $box 0]
 }
 result [expr {$misplaced == 0}] pins_sample_bus "[llength $sample_bus] pins, $misplaced off the south edge or out of order"
+
+set bus_width [expr {16 * $lane_count}]
+set south_pins 0
+foreach bterm [$block getBTerms] {
+    set box [pin_box $bterm]
+    if {[string match smp_* [$bterm getName]] && $box ne "" && [edge_of $box] eq "south"} { incr south_pins }
+}
+set expected [list smp_valid]
+for {set bit 0} {$bit < $bus_width} {incr bit} { lappend expected "smp_data\[$bit\]" }
+set missing 0
+foreach name $expected {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL" || [pin_box $bterm] eq "" || [edge_of [pin_box $bterm]] ne "south"} { incr missing }
+}
+result [expr {$south_pins == $bus_width + 1 && $missing == 0}] pins_sample_count \
+    "$south_pins sample bus pins on the south edge, target [expr {$bus_width + 1}] for $lane_count lanes (smp_valid and smp_data\[[expr {$bus_width - 1}]:0\]), $missing of these missing"
 
 set misplaced 0
 set signal_pins 0

@@ -77,8 +77,13 @@ foreach row $ordered {
         lappend south [dict get $row name]
     }
 }
+set bus_bits 0
+while {[$block findBTerm "smp_data\[$bus_bits\]"] ne "NULL"} { incr bus_bits }
+if {$bus_bits == 0 || $bus_bits % 16} {
+    lappend errors "sample bus of $bus_bits bits, not a whole number of 16-bit lanes"
+}
 set dac_order [list smp_valid]
-for {set bit 0} {$bit < 48} {incr bit} {
+for {set bit 0} {$bit < $bus_bits} {incr bit} {
     lappend dac_order "smp_data\[$bit\]"
 }
 if {$south ne $dac_order} {

@@ -39,6 +39,10 @@ step ir-maps make "${make_args[@]}" IR_DIR="$out/ir" IR_POWER= ir-map
 # Per-layer breakdown of the project's own analysis, at the sign-off run's virus power
 step ir-breakdown make "${make_args[@]}" IR_ODB="$build/final.odb" VIRUS_REPORT="$out/report.json" ir
 
+# Current of each tap at the sign-off run's virus power
+step tap-currents make "${make_args[@]}" IR_DIR="$out/ir" \
+    IR_POWER_MW="$(python3 scripts/ir_voltage.py --virus-power "$out/report.json")" tap-currents
+
 step scan-shift make "${make_args[@]}" SCAN_ODB="$build/final.odb" check-scan
 step reset-x make "${make_args[@]}" RESET_X_NETLIST="$build/final.v" check-reset-x
 step floorplan make "${make_args[@]}" check-floorplan
