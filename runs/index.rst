@@ -151,3 +151,12 @@ is the worst hold slack at the stage reached. Area is cells and macros.
      - 0 / 0
      - 0 / 0
      - 1,524,542 / 1,525,134
+   * - :doc:`16-four-lane-placement`
+     - 590d75d with the derivative's changes, then 4ab3af9
+     - four-lane derivative: bench, synthesis, floorplan, detailed placement
+     - -0.097
+     - -0.881
+     - -0.453 (ideal clocks)
+     - not routed
+     - not run
+     - 1,432,453 (synthesis)
