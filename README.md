@@ -130,12 +130,16 @@ place.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, run by `.ci/run`: model tests, case files against their generator, `signoff --only lock,design,bench,coverage,mutants` for release 1.0 and for the patched copy of release 1.1 (with its model tests and case files), the flow through placement with its constraint checks, the floorplan check, and `signoff --early` on the placed database |
+| `make ci` | The test command, run by `.ci/run`. Two groups run side by side, each with its own log in `build/`. The releases: model tests, case files against their generator, `signoff --only lock,design,bench,coverage,mutants` for release 1.0 and for the patched copy of release 1.1 (with its model tests and case files), release 1.0's flow through placement with its constraint checks, the floorplan check, and `signoff --early` on the placed database. The derivative: its source copy, `signoff --only lock,design,bench,coverage,mutants` at four lanes, its flow through placement with the constraint checks, timing per mode and the floorplan check, and `signoff --early` on its placed database |
 | `make flow` | Synthesis through detailed placement, timing per mode, the floorplan check |
 | `make signoff` | The whole flow to GDS and the ECO of release 1.1 on it, then for each release the hand-off views, `signoff run` in every mode and corner, and the project's own checks: skew, clock-cell drop, IR maps and per-layer breakdown, scan shift and four-state reset on the routed netlist, floorplan, and the timing models against the routed block |
 | `make eco1` | Release 1.1: the patched copy of the sources (`make eco1-source`), its synthesis, the ECO patch of release 1.0's final database, and the timing ECO, final and GDS stages on it, in `build/orbitar_wrs_eco1` |
 | `make eco1-views`, `make eco1-handoff`, `make eco1-handoff-maps` | Release 1.1's views, and its hand-off set in `handoff/release_1.1/` |
 | `make compare-release-models` | Port arcs of release 1.1's timing models against release 1.0's |
+| `make lanes4-source` | The four-lane derivative's sources (release 1.1's copy with `lanes4/lanes.patch`) and stage scripts (`flow/` with `lanes4/flow.patch`) in `build/orbitar_wrs_4lane` |
+| `make lanes4-place`, `make lanes4` | The derivative's flow through placement with its checks, or to GDS |
+| `make signoff-4lane` | The derivative to GDS, its views, `signoff run signoff/orbitar_wrs_4lane.toml` in every mode and corner, and the project's own checks on its build |
+| `make lanes4-pictures` | The derivative's placed picture (`doc/placement_4lane.png`) and layout picture (`doc/layout_4lane.png`) |
 | `make views` | LEF abstract with antenna values, Liberty for the slow, typical and fast corners, SPEF per corner, netlists, GDS, SDC of each mode and the pin order, of the final block |
 | `make handoff`, `make handoff-maps` | Copy the views and the virus IR maps that the chip team receives into `handoff/` |
 | `make eco` | The timing ECO stage on the routed database, part of the flow |
@@ -163,8 +167,10 @@ development machines) or let `make` create it.
 | `tb/` | Top-level testbench; `tb/cells/` a simulation model of the clock gate cell for the project's own runs |
 | `model/` | Bit-exact reference model, case generator and its tests |
 | `tests/cases/` | Generated command scripts and expected output words |
+| `tests/floorplan/` | A bad input for the floorplan check's lane-order rule |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, settings by stage, SDC by mode |
 | `scripts/` | Content stamps for make, floorplan and constraint checks, CI steps |
 | `eco/` | Release 1.1: the RTL and bench patch, the script that applies it to a copy of the sources, and the ECO stage |
-| `signoff/` | Sign-off configurations of both releases, their shared settings, the locked limits and the pending list |
+| `lanes4/` | The four-lane derivative: the patch that sets `LANES` to 4 in its copy of the sources, and the patch of its copy of the stage scripts |
+| `signoff/` | Sign-off configurations of both releases and the derivative, their shared settings, the locked limits and the pending list |
 | `handoff/` | Generated hand-off set of release 1.0: LEF abstract, Liberty models, pin order, virus IR maps; `handoff/release_1.1/` that of release 1.1 |
