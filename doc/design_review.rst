@@ -8,8 +8,10 @@ requirements later added rows 10 to 15; nothing was run for those cases when the
 found. The release 1.1 change (``FORMAT``) was reviewed in the same way by a reviewer who
 had no part in it, given the interface document, the specification and the patch; rows 16
 to 19 are its findings, for which the reviewer ran the patched bench and two probe
-benches of its own. Each row names the testbench run or flow run that covers it. The runs are those of
-the top-level testbench (``+test=NAME``) and the run records in ``runs/``.
+benches of its own. Rows 20 to 24 are the findings of the review of the four-lane
+derivative's plan (specification, Four-lane derivative). Each row names the testbench run
+or flow run that covers it. The runs are those of the top-level testbench
+(``+test=NAME``) and the run records in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -159,3 +161,51 @@ the top-level testbench (``+test=NAME``) and the run records in ``runs/``.
      - low
      - The row names the format that the output register applies.
      - ``format``: idle words, either code accepted between a write and the next read
+   * - 20
+     - Nothing held the derivative to four lanes. With ``LANES`` set in synthesis alone,
+       the bench elaborates three lanes, and the ``samples_per_lane_cycle`` goal, a ratio,
+       still passes.
+     - high
+     - The derivative's copy of the sources sets the default of ``LANES`` to 4
+       (``lanes4/lanes.patch``), so synthesis, the bench and the model all elaborate four
+       lanes. The derivative's limits add the goals ``bench_lanes`` (exactly 4) and
+       ``bench_samples_per_cycle`` (at least 4.0).
+     - ``bench_lanes`` and ``bench_samples_per_cycle`` in CI's bench run of the derivative
+   * - 21
+     - The scan plan assumed eight equal chains. Chain 7 keeps the 69 ``reg_clk`` flops and
+       there is no ninth scan port, so the fourth lane's flops must go into the seven
+       ``clk_smp`` chains.
+     - medium
+     - Seven ``clk_smp`` chains of about 753 flops (30 us of shift at 25 MHz) and the
+       ``reg_clk`` chain.
+     - Floorplan check's scan rules; ``make check-scan`` on the routed netlist, run
+       17
+   * - 22
+     - The derivative's die (about 3,580 x 895 um) does not fit release 1.0's slot
+       (3,417.12 x 854.28 um). Four lanes in that slot would start at 57.5% and route near
+       69%.
+     - high
+     - The derivative takes a new slot with an outline derived from its own netlist, and is
+       not a drop-in replacement for release 1.0.
+     - Specification and integration notes, Four-lane derivative, which give both
+       footprints
+   * - 23
+     - The chip's drop up to the taps adds to the block's. At about 100 mA a rail, a chip
+       grid sized to the 20.5 mV that release 1.0's notes leave it (at 85 mA a rail) would
+       drop about 24 mV, the whole 2%. Release 1.0's notes also promised the chip at least
+       1.0%, but the block's grid budget of 12 mV at 1.0 times is 1.25% at 1.25 times and
+       leaves 0.75%.
+     - high
+     - The integration notes give the split of the 2% at the derivative's current, and
+       their Supplies section leaves the chip 0.75% (9 mV) for any layout of the block.
+     - Integration notes, Supplies and Four-lane derivative; ``ir`` and ``make
+       tap-currents`` on the derivative's sign-off run,
+       17
+   * - 24
+     - The cell ceiling of 64,000 could be taken for a three-lane figure and raised for
+       four lanes, while the requirements' estimate of 32,000 cells describes four lanes.
+     - low
+     - The ceiling stays at 64,000 in the derivative's limits, a size bar of 96,000
+       synthesized cells.
+     - ``size`` check of the derivative's sign-off run,
+       17

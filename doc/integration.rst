@@ -147,9 +147,11 @@ drop of the chip's grid up to the taps and the block's own drop from the taps ad
 limit applies to their sum. The block's worst drop at the virus power is 2.83 mV on VDD
 (0.24%) and 2.57 mV on VSS (0.21%), 0.29% at 1.25 times. That leaves the chip 1.71% of
 the supply (20.5 mV) at 1.25 times the virus power for its own grid up to the taps. The
-block's grid was budgeted at 12 mV at 1.0 times (specification, Power grid and IR budget),
-so the chip team should not count on less than 1.0% of the supply being left to it if the
-block's layout changes.
+block's grid was budgeted at 12 mV at 1.0 times the virus power (specification, Power
+grid and IR budget), which is 15 mV or 1.25% of the supply at 1.25 times. If the block's
+layout changes, the chip can therefore count on 0.75% of the supply (9 mV) at 1.25 times
+the virus power. A chip grid that takes more than that relies on the measured drop of
+this layout.
 
 Clocks and resets
 -----------------
@@ -298,3 +300,87 @@ decks on the block's GDS with no marker. The kit's density rules were not run on
 block, since they need the fill that the chip adds for the whole die. The chip's fill
 must stay off the block's Metal1 to TopMetal1, or the chip must check the density of the
 filled block itself.
+
+Four-lane derivative
+--------------------
+
+The four-lane derivative (specification, Four-lane derivative) is release 1.1's function at
+four lanes, 460 MS/s on ``smp_data[63:0]``, laid out afresh in an outline of its own. It
+needs a new slot at the chip and is not a drop-in replacement for release 1.0. Its outline
+is larger, its sample bus has 65 pins on the south edge instead of 49, and its taps lie
+elsewhere. Clocks, resets, port budgets and the other pins are those of release 1.0, and
+the ports and registers are described in the interface document (Orbitar-WRS interface,
+Ports, Four lanes). Its hand-off set, with its LEF abstract, timing models, pin order and
+IR maps, will be committed in ``handoff/4lane/`` once the derivative is closed. The
+figures below come from its sign-off run, run 17.
+
+.. list-table:: Footprints
+   :header-rows: 1
+
+   * - Outline
+     - Release 1.0 and 1.1
+     - Four-lane derivative
+   * - Die (um)
+     - 3,417.12 x 854.28
+     - 3,583.68 x 895.86
+   * - Core (um)
+     - (10.08, 60.48) to (3,407.04, 793.80)
+     - (10.08, 60.48) to (3,573.60, 835.38)
+   * - Sample-bus pins on the south edge
+     - 49
+     - 65
+
+From trial synthesis the derivative's die was estimated at about 3,580 x 895 um, about
+165 um wider and 40 um taller than release 1.0's.
+
+The taps follow the same rule as release 1.0's, at x = W/6, W/2 and 5W/6 of the
+derivative's die width W, with each VDD tap 6 um west of its column and each VSS tap
+6 um east of it. They are 8 x 10 um TopMetal1 pins, centred at y = 5.00 um on the south
+edge and at y = 890.86 um on the north edge.
+
+.. list-table:: Tap centres of the derivative on TopMetal1 (um from the lower left corner)
+   :header-rows: 1
+
+   * - Copy
+     - VDD, x
+     - VSS, x
+   * - Drawn (R0)
+     - 591.28, 1,785.88, 2,980.48
+     - 603.28, 1,797.88, 2,992.48
+
+In a mirrored copy (MY) each tap lies at W minus its drawn x, so the rails swap places as
+they do for release 1.0 (see Placement of the two copies).
+
+The derivative draws more current than release 1.0, so the split of the 2% changes. On the
+virus workload it was expected to draw about 115 to 120 mW, about 100 mA on each rail
+against release 1.0's 85 mA, and it draws 118.9 mW
+(99.1 mA on each rail). The chip's drop up to
+the taps grows in proportion to the current. A chip grid sized to the 20.5 mV that
+release 1.0 leaves to the chip (see Supplies) would therefore drop about 24 mV at the
+derivative's current, the whole 2%, and the chip's grid to the derivative's taps must be
+sized for the derivative's current. At 1.25 times the derivative's virus power the split
+is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Drop at 1.25 times the virus power
+   * - Limit per rail
+     - 2% (24 mV)
+   * - Block, measured worst rail
+     - 0.32% (3.84 mV, VDD)
+   * - Left to the chip for this layout
+     - 1.68% (20.2 mV)
+   * - Block, grid budget (12 mV at 1.0 times)
+     - 1.25% (15 mV)
+   * - Left to the chip for any layout of the block
+     - 0.75% (9 mV)
+   * - Chip grid sized to release 1.0's 20.5 mV, scaled to the derivative's current
+     - About 24 mV expected, and
+       23.9 mV
+       at the measured current
+
+Scan chains 0 to 6 hold the ``clk_smp`` flops, about 753 each, and chain 7 keeps the 69
+``reg_clk`` flops, so a shift takes about 30 us at 25 MHz. The chain lengths of the routed
+derivative are 752, 753, 753, 752, 753, 753 and 753 flops.

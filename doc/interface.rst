@@ -115,6 +115,38 @@ edge of its clock and every input is sampled on a rising edge.
      - Scan chain outputs. Low in the RTL, which has no chains. The chains are stitched in
        the layout.
 
+Four lanes
+~~~~~~~~~~
+
+The four-lane derivative is release 1.1 with ``LANES`` = 4, the default in its sources.
+Every port, register and behaviour is that of release 1.1 except the sample bus and the
+``LANES`` field of ``ID``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - Three lanes
+     - Four lanes
+   * - Sample bus
+     - ``smp_data[47:0]``
+     - ``smp_data[63:0]``
+   * - Samples at 115 MHz
+     - 345 MS/s
+     - 460 MS/s
+   * - ``ID`` bits 7:0 (``LANES``)
+     - 3 (``ID`` reads 0x57520003)
+     - 4 (``ID`` reads 0x57520004)
+   * - Sample-bus pins on the south edge
+     - 49
+     - 65
+
+Bit ``16k+b`` of ``smp_data`` is bit ``b`` of lane ``k``, and lane 0 is the earliest
+sample of the word. Lane 3, the latest, is in bits 63:48. The 65 pins leave the south edge
+in the DAC's bit order, west to east: ``smp_valid``, ``smp_data[0]``, ``smp_data[1]`` and
+so on up to ``smp_data[63]``. In offset binary, bits 15, 31, 47 and 63 are inverted.
+
 Load stream
 -----------
 
@@ -301,7 +333,8 @@ gives them. Output sample ``i`` of a play stretch is taken at position
 the segment where the stretch began, in playback order. A stretch begins at ``START`` or at
 a trigger and ends at a wait or at the end of the sequence. Word ``j`` of the stretch holds
 samples ``i = LANES*j`` to ``LANES*j + LANES - 1``, lane ``k`` holding ``i = LANES*j + k``.
-``smp_valid`` is high in every cycle of a stretch, across every segment boundary.
+At four lanes, for example, word ``j`` holds samples ``4j`` to ``4j + 3`` (see Ports, Four
+lanes). ``smp_valid`` is high in every cycle of a stretch, across every segment boundary.
 
 Each output sample is a cubic Lagrange interpolation between the four samples around its
 position. Let ``n`` be the whole part of the position and ``m`` the top 12 bits of its

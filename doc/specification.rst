@@ -500,3 +500,163 @@ routed again. The stages that follow are release 1.0's own: the timing ECO with 
 repairs on extracted wires, detailed routing, antenna repair and fill, the final database
 and the GDS.
 
+Four-lane derivative
+--------------------
+
+The four-lane derivative is the same top module, ``orbitar_wrs``, with ``LANES`` = 4 and
+release 1.1's function, ``FORMAT`` included. At 115 MHz it delivers 460 MS/s on a 64-bit
+sample bus, ``smp_data[63:0]``. Clocks, modes, resets, port prefixes and the virus run are
+those of release 1.0. Four lanes do not fit release 1.0's outline, so the derivative is
+laid out afresh in an outline of its own and needs a new slot at the chip. It is not a
+drop-in replacement for release 1.0.
+
+Its sources are made by patch, as release 1.1's are. ``make lanes4-source`` copies the RTL,
+applies ``eco/format.patch`` and then ``lanes4/lanes.patch``, which sets the default of
+``LANES`` to 4, and writes the result to ``build/orbitar_wrs_4lane/src``. Because the
+default changes in the sources, synthesis, the testbench and the model checks all elaborate
+four lanes. The flow scripts are release 1.0's, unchanged, and the build folder is
+``build/orbitar_wrs_4lane``. The sign-off configuration ``signoff/orbitar_wrs_4lane.toml``
+includes locked limits that are release 1.0's, with goals for four lanes in the bench and
+without the outline and the tap positions, which are not known before the first full pass.
+In the derivative ``FORMAT`` is synthesized with the rest of the logic rather than added by
+ECO, and its sign-bit flops are ``smp_data[15]``, ``[31]``, ``[47]`` and ``[63]``.
+
+Sizes
+~~~~~
+
+Run 01 synthesized four lanes at 45,092 cells and 686,336 um2 of cells, 143,002 um2 more
+than at three lanes. We add that step to release 1.0's netlist (564,750 um2) to estimate
+the derivative. The measured column comes from the derivative's synthesis and first full
+pass.
+
+.. list-table:: Sizes at three and four lanes
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Figure
+     - Release 1.0
+     - Derivative, estimate
+     - Derivative, measured
+   * - Cells after synthesis
+     - 34,747
+     - about 46,000
+     - 45,342
+   * - Cell area (um2)
+     - 564,750
+     - about 708,000
+     - 707,567
+   * - Cells and macros (mm2)
+     - 1.29
+     - about 1.43
+     - 1.43
+   * - Core at 52% (mm2)
+     - 2.48
+     - about 2.76
+     - 2.76
+   * - Die (um)
+     - 3,417.12 x 854.28
+     - about 3,580 x 895
+     - 3,583.68 x 895.86
+   * - Core (um)
+     - 3,396.96 x 733.32
+     - about 3,560 x 775
+     - 3,563.52 x 774.90
+   * - ``clk_smp`` flops
+     - 4,516
+     - about 5,270
+     - 5,269
+   * - Virus power (mW)
+     - 101.9
+     - about 115 to 120
+     - 118.9
+
+Outline
+~~~~~~~
+
+The floorplan stage derives the outline from the synthesized netlist by the same rules as
+for release 1.0. It adds the area of the cells to that of the sixteen macros and divides
+the sum by the starting utilization of 52% to get the core area A. The die is a 4:1 strip
+with margins of 60.48 um on the long edges and 10.08 um on the short ones, so its height H
+solves (4H - 2 x 10.08)(H - 2 x 60.48) = A. The core height is then rounded up to whole
+rows of 3.78 um and the core width to whole sites of 0.48 um, and the margins are added
+back to give the die.
+
+With the estimates above, 708,000 um2 of cells and 724,950 um2 of macros make 1.43 mm2,
+which at 52% is a core of about 2.76 mm2. H comes to about 895 um, and the rounding
+gives a core of about 3,560 x 775 um and a die of about 3,580 x 895 um, with the core's
+lower left corner at (10.08, 60.48) as before. The slot is therefore about 165 um wider
+and 40 um taller than release 1.0's. Release 1.0's outline cannot hold four lanes at the
+specification's starting utilization. They would start at 57.5% in it instead of 52%, and
+if their cells grew by the same 42% as release 1.0's did from synthesis to routing, the
+block would route near 69%.
+
+The derivative's RTL is frozen after its first full pass
+(run 17). The outline of that pass, with the
+core from (10.08, 60.48) to (3,573.60, 835.38), is frozen
+with it, and the die, the core and the tap centres go into the derivative's locked limits.
+
+Floorplan and grid
+~~~~~~~~~~~~~~~~~~
+
+The floorplan follows release 1.0's rules. The sixteen macros sit in four groups of four
+along the long edges, flush with the core edge and 20 um apart, pins towards the middle
+(north groups in R0, south groups in MX). Each group still spans 1,007 um, so the wider
+core leaves a central opening of about 1,550 um on each long edge, and the logic band
+between the macro rows is about 390 um high.
+
+Lanes 0 and 1 sit west of the rotator and lanes 2 and 3 east of it, each reaching under
+the inner macros. Left to itself, global placement put the rotator's window between lanes
+0 and 1 (run 16), so the derivative's placement stage first fixes the 160 window registers
+at the middle of the core, one column of 16 bits per word in playback order, two flop
+widths apart. The lanes then follow the sample bus pins and the window words they read,
+and the floorplan check holds the order by each lane's median x against the window's.
+Each region is held to about 60% after scan, clock tree and repair, the floorplan check's
+limit. The read capture flops stay within 50 um of their ``A_DOUT``
+pins. The 65 sample-bus pins (``smp_valid`` and ``smp_data[63:0]``) leave the south
+opening in the DAC's bit order, west to east: ``smp_valid``, ``smp_data[0]``,
+``smp_data[1]`` and so on up to ``smp_data[63]``. The load stream and the register port
+use the north opening, and the clock, reset, trigger and scan pins the west edge.
+
+The grid is built by the rules of Power grid and IR budget from the derivative's die width
+W. There are twelve TopMetal1 strap pairs to each third of the die, a pitch of W/36 (about
+99.5 um), and a pair is centred on each of x = W/6, W/2 and 5W/6. Those pairs carry the
+taps, three per rail on each long edge. Each tap is an 8 x 10 um TopMetal1 pin, the VDD
+tap 6 um west of its column and the VSS tap 6 um east of it, so the two are 12 um apart.
+The south taps are centred at y = 5.00 um and the north taps 5.00 um below the die's top
+edge. Their centres are listed in the integration notes (Orbitar-WRS integration notes,
+Four-lane derivative).
+
+Budgets
+~~~~~~~
+
+Release 1.0 closed with +0.164 ns of setup slack at the slow corner. The fourth lane
+lengthens three kinds of path:
+
+* The fan-out of the phase and the lane addresses, which the one-cycle phase loop drives,
+  carries one more lane's load.
+* The gather has four more taps, so 16 lane taps are taken from the window instead of 12.
+* The wider die adds about 160 um to the longest run of the bank read bus.
+
+We expect these to use part of that slack. The first full pass (run 17) closed at the slow
+corner with 0.008 ns of setup slack, on a product path inside lane 2's interpolator, so
+the paths that the fourth lane lengthens were not the worst. That margin is thin, and the
+derivative's closure must widen it.
+
+The virus workload drew 101.9 mW at three lanes, 35.7 mW of it in the macros and 25.6 mW
+in the clock network. The macros still read sixteen banks a cycle, and one more
+interpolator adds roughly 12 to 18 mW, so we expect about 115 to 120 mW, or about 100 mA
+on each rail. Scaled from release 1.0's sign-off, the block's worst drop is expected near
+3.5 mV, against the limits of 19.2 mV per rail (1.6% at 1.0 times the virus power) and
+14.4 mV at any clock-tree cell. The grid keeps release 1.0's budget of 12 mV at 1.0 times
+the virus power. At the measured virus power (table above) the worst drop is 3.07 mV on
+VDD and 2.98 mV on VSS, both at clock-tree buffers (run 17).
+
+The scan ports are those of release 1.0 and there is no ninth scan port. About 5,270
+``clk_smp`` flops are stitched by location into the seven ``clk_smp`` chains, about 753 on
+each, which is within the floorplan check's limit of 800 flops a chain and takes 30 us to
+shift at 25 MHz. Chain 7 keeps the 69 ``reg_clk`` flops, so the eight chains are not of
+equal length.
+
+The cell ceiling stays at 64,000. The requirements' estimate of 32,000 cells describes
+four lanes, so neither figure changes with the lane count. The sign-off's size check
+allows 1.5 times the ceiling, 96,000 synthesized cells, against about 46,000 expected.

@@ -160,3 +160,12 @@ is the worst hold slack at the stage reached. Area is cells and macros.
      - not routed
      - not run
      - 1,432,453 (synthesis)
+   * - :doc:`17-four-lane-first-pass`
+     - 4ab3af9, ECO again at ba8eb41
+     - four-lane derivative to GDS, full sign-off, SIGNOFF PASS, own checks 11 of 11
+     - +0.008
+     - 0
+     - +0.021 (fast)
+     - 0
+     - 0
+     - 1,708,737

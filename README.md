@@ -18,6 +18,13 @@ was made as a functional ECO on release 1.0's signed-off database: the RTL chang
 patch `eco/format.patch`, and the ECO stage brings only the changed logic into the final
 database of release 1.0, so that its placement, clock tree and routing stay as they were.
 
+The four-lane derivative is release 1.1's function at four lanes, 460 MS/s on a 64-bit
+sample bus, laid out afresh in a strip of its own, 3.58 x 0.90 mm. It is a new slot for
+the chip, not a drop-in replacement for release 1.0. Its sources are release 1.1's with
+`lanes4/lanes.patch`, and its stage scripts are `flow/` with `lanes4/flow.patch`.
+
+![Layout of the four-lane derivative](doc/layout_4lane.png)
+
 **Status: both releases signed off.** Run 15, `make signoff` from a clean checkout with
 an empty build folder and a Python without the project's packages (built at c45dea6 and
 brought forward to cd79417, which changed no input of the flow's stages), ended in
@@ -30,6 +37,7 @@ the workspace; it passed for both configurations in run 14. `signoff/pending` li
 |---|---|---|
 | 1.0 | 1f0cf40 | SIGNOFF PASS in runs 10 and 12, and again in runs 14 and 15 (`signoff/orbitar_wrs.toml`) |
 | 1.1 | cd79417 | SIGNOFF PASS in runs 14 and 15 (`signoff/orbitar_wrs_eco1.toml`) |
+| Four-lane derivative, first full pass | ba8eb41 | SIGNOFF PASS in run 17 (`signoff/orbitar_wrs_4lane.toml`); not a release |
 
 Each release is marked by its commit; no file here rests on a tag. Release 1.0's RTL,
 flow, constraints and hand-off files are those of run 10 (commit 44ba8e3), and runs 12
@@ -76,7 +84,55 @@ The ECO's own goals, with bounds derived from the patch before the sign-off run 
 | Nets rerouted | 705 | 473 |
 | Start cells kept in place (`frozen`: ports, pins, pin order, outline, placement) | every one but the 37 listed | passed |
 
-## Open items
+## Four-lane derivative
+
+**Status: first full pass signed off, RTL frozen, not closed.** Run 17
+(`runs/17-four-lane-first-pass.rst`), `make signoff-4lane` on the build of commit 4ab3af9
+with the ECO stage of ba8eb41, ended in SIGNOFF PASS with 29 checks in every mode and
+corner, and the project's own eleven checks passed on its build. Nothing stands in
+`signoff/pending`. The bench, coverage and mutants at four lanes, the synthesis, the
+outline and the placement are in run 16 (`runs/16-four-lane-placement.rst`). The
+derivative's closure, hand-off set (`handoff/4lane/`) and release follow once its outline
+and taps are in its locked limits; until then `signoff/orbitar_wrs_4lane.toml` carries
+them as goals and `[power]` sources.
+
+| Target | Limit | Derivative | Run | Status |
+|---|---|---|---|---|
+| Static IR drop per rail, 1.25 times virus power | 2% (1.6% at 1.0 times) | VDD 0.32%, VSS 0.31% (3.07, 2.98 mV at 1.0 times) at 118.9 mW | 17 | met |
+| Drop at any clock-tree cell, same load | 1.5% (1.2%, 14.4 mV at 1.0 times) | 3.07 mV VDD, 2.98 mV VSS | 17 | met |
+| Setup, slow corner with OCV, func and mbist | slack >= 0 | +0.008 ns | 17 | met, no margin |
+| Setup, shift | slack >= 0 | +22.05 ns | 17 | met |
+| Hold, every mode, slow / typical / fast | slack >= 0 | +0.276 / +0.142 / +0.021 ns | 17 | met |
+| Placed setup, slow corner, before the clock tree | within 5% of the period (-0.43 ns) | -0.097 ns | 16 | met |
+| Clock pin slew, typical | 150 ps | 92.9 ps | 17 | met |
+| Skew within `clk_smp`, SRAM clock pins included | 0.6 ns | 0.442 ns slow, 0.279 ns fast | 17 | met |
+| SRAM capture flop to its `A_DOUT` pin | 50 um | 25.1 um worst | 17 | met |
+| Throughput | four lanes, one sample per lane per cycle | 4 lanes, 4.0 samples per cycle | 16, 17 | met |
+| Trigger to first sample | at most 18 cycles, the same every time | 14 cycles at every trigger | 16, 17 | met |
+| Cells | ceiling 64,000 (96,000 allowed after synthesis) | 45,342 after synthesis, 45,311 in the layout without buffers and ties | 16, 17 | met |
+| Starting utilization | 52% | 51.87% at the floorplan, 61.9% routed | 16, 17 | met |
+| Regions after scan, tree and repair | about 60% | lanes 44.5 to 50.7%, centre 49.5%, macro bands 31.6 to 39.9% placed | 16 | met |
+| Lane order | lanes 0 and 1 west of the rotator, 2 and 3 east | 895, 1,367 / rotator 1,792 / 2,179, 2,545 um | 16, 17 | met |
+| DRC, LVS, antennas | clean | 0 markers, clean, 0 nets (and 0 with drivers left out) | 17 | met |
+| Scan shift, four-state reset, on the routed netlist | no mismatch, no unknown output | chains of 752 or 753 and 69, 0 mismatches; 325 samples, none unknown | 17 | met |
+| Timing models against the routed block | 2% or 10 ps | worst 1.29 ps | 17 | met |
+| Bench, gate simulation, coverage, mutants, equivalence | pass | pass; lines 99.5%, branches 98.0%, mutants 28 of 30 and 18 of 20 | 16, 17 | met |
+
+Open for the derivative:
+
+- Setup slack is +0.008 ns at the slow corner (`g_lane[2].u_interp` product path), against
+  +0.164 ns at three lanes. Closure must widen it before the outline is locked.
+- Mutant 7 of the `all` sample survives: `u_gather.g_lane[2].index_b[3]` stuck at 0. Lane
+  2's tap offset is at most 4 for every `STEP` that the write check accepts (at most
+  0x100000), so the bit is never set; this is reasoning on the RTL, not a proof, and the
+  bench, which is locked, was not changed (run 16).
+- The outline and the twelve taps stand as goals and `[power]` sources of the derivative's
+  own configuration, not yet in its locked limits.
+- The floorplan's lane order rests on the window registers fixed by `lanes4/flow.patch`;
+  without them lane 1 placed east of the rotator (run 16).
+- No hand-off set and no views compared with a committed set; density rules not run.
+
+## Open items of releases 1.0 and 1.1
 
 - Density: the kit's density rules were not run, since the block carries no metal fill;
   the chip's fill covers it (integration notes, Fill and density).
@@ -104,7 +160,21 @@ The ECO's own goals, with bounds derived from the patch before the sign-off run 
   falls at the end of a stretch, and it checks idle words loosely between a refused
   `FORMAT` write and the next read of the register (run 14 lists these).
 
-## RTL freeze
+## RTL freeze of the derivative
+
+The derivative's RTL is frozen at commit 4ab3af9: release 1.0's `rtl/` with
+`eco/format.patch` and `lanes4/lanes.patch`, as `make lanes4-source` writes it. The first
+full pass (run 17) called for no RTL change. The outline follows from 52% of the frozen
+four-lane netlist's cell and macro area (1,432,453 um2) at 4:1: die 3,583.68 x 895.86 um,
+core from (10.08, 60.48) to (3,573.60, 835.38) um. The twelve supply taps are TopMetal1
+pins of 8 x 10 um, centred at:
+
+| Rail | South edge, y = 5.00 um | North edge, y = 890.86 um |
+|---|---|---|
+| VDD | x = 591.28, 1,785.88, 2,980.48 | x = 591.28, 1,785.88, 2,980.48 |
+| VSS | x = 603.28, 1,797.88, 2,992.48 | x = 603.28, 1,797.88, 2,992.48 |
+
+## RTL freeze of release 1.0
 
 The RTL is frozen at commit 088a8e6 (the last RTL change; later commits touch only the
 bench, model, flow and documents). The outline follows from 52% of the frozen netlist's
