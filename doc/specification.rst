@@ -590,10 +590,26 @@ specification's starting utilization. They would start at 57.5% in it instead of
 if their cells grew by the same 42% as release 1.0's did from synthesis to routing, the
 block would route near 69%.
 
-The derivative's RTL is frozen after its first full pass
-(run 17). The outline of that pass, with the
-core from (10.08, 60.48) to (3,573.60, 835.38), is frozen
-with it, and the die, the core and the tap centres go into the derivative's locked limits.
+The derivative's RTL is frozen after its first full pass (run 17), which called for no RTL
+change. The frozen outline is a die of 3,583.68 x 895.86 um with the core from (10.08,
+60.48) to (3,573.60, 835.38) um, and the twelve taps are 8 x 10 um TopMetal1 pins centred
+as below. The die, the core and the tap centres go into the derivative's locked limits.
+
+.. list-table:: Tap centres of the frozen outline (um)
+   :header-rows: 1
+
+   * - Rail
+     - x, on both long edges
+     - y, south and north
+   * - VDD
+     - 591.28, 1,785.88, 2,980.48
+     - 5.00, 890.86
+   * - VSS
+     - 603.28, 1,797.88, 2,992.48
+     - 5.00, 890.86
+
+The strap pitch is rounded to 0.01 um, so the pairs at W/2 and 5W/6 stand 0.04 and
+0.08 um east of the exact fractions of the die width.
 
 Floorplan and grid
 ~~~~~~~~~~~~~~~~~~
