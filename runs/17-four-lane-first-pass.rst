@@ -182,6 +182,23 @@ Utilization by region, on the placed database (judged, limit 60%) and the routed
 
 ``doc/layout_4lane.png`` is drawn from the final GDS.
 
+Releases 1.0 and 1.1
+--------------------
+
+``make signoff THREADS=6`` on the workspace builds after commit af89f68 (08:22 to 09:36)
+ran no flow stage of either release; only the views' extracted SPEF was written again. It
+signed both off with the new tap-current step and floorplan rules:
+
+.. code-block:: text
+
+   SIGNOFF PASS orbitar_wrs: 31 passed; not applicable: frozen, levels, faults
+   signoff signoff/orbitar_wrs.toml: 11 passed, 0 failed
+   SIGNOFF PASS orbitar_wrs_eco1: 32 passed; not applicable: levels, faults
+   signoff signoff/orbitar_wrs_eco1.toml: 11 passed, 0 failed
+
+Every recorded figure of both releases equals its row in ``runs/signoff.csv`` within 0.1%
+(setup +0.164 ns, hold +0.064 ns, IR drop 2.83 mV, power 101.87 and 101.88 mW).
+
 Not checked: the hand-off views were built for the timing models but not compared with a
 committed set, since the derivative has none yet. Density rules were not run. Setup slack
 of 0.008 ns leaves no margin for the derivative's closure.
