@@ -31,12 +31,15 @@ brought forward to cd79417, which changed no input of the flow's stages), ended 
 SIGNOFF PASS for release 1.0 (30 checks) and for release 1.1 (31 checks, `frozen`
 against release 1.0's final database included), and the project's own ten checks passed
 on each build (`runs/15-release-run.rst`). The lock check cannot run in a clone outside
-the workspace; it passed for both configurations in run 14. `signoff/pending` lists nothing.
+the workspace; it passed for both configurations in run 14. After the four-lane
+derivative's changes, `make signoff` in the workspace signed both off again in run 17
+(31 and 32 checks, lock included, and eleven own checks each, tap currents now among
+them), with every recorded figure unchanged. `signoff/pending` lists nothing.
 
 | Release | Commit | Sign-off |
 |---|---|---|
-| 1.0 | 1f0cf40 | SIGNOFF PASS in runs 10 and 12, and again in runs 14 and 15 (`signoff/orbitar_wrs.toml`) |
-| 1.1 | cd79417 | SIGNOFF PASS in runs 14 and 15 (`signoff/orbitar_wrs_eco1.toml`) |
+| 1.0 | 1f0cf40 | SIGNOFF PASS in runs 10 and 12, and again in runs 14, 15 and 17 (`signoff/orbitar_wrs.toml`) |
+| 1.1 | cd79417 | SIGNOFF PASS in runs 14, 15 and 17 (`signoff/orbitar_wrs_eco1.toml`) |
 | Four-lane derivative, first full pass | ba8eb41 | SIGNOFF PASS in run 17 (`signoff/orbitar_wrs_4lane.toml`); not a release |
 
 Each release is marked by its commit; no file here rests on a tag. Release 1.0's RTL,
@@ -202,7 +205,7 @@ place.
 |---|---|
 | `make ci` | The test command, run by `.ci/run`. Two groups run side by side, each with its own log in `build/`. The releases: model tests, case files against their generator, `signoff --only lock,design,bench,coverage,mutants` for release 1.0 and for the patched copy of release 1.1 (with its model tests and case files), release 1.0's flow through placement with its constraint checks, the floorplan check, and `signoff --early` on the placed database. The derivative: its source copy, `signoff --only lock,design,bench,coverage,mutants` at four lanes, its flow through placement with the constraint checks, timing per mode and the floorplan check, and `signoff --early` on its placed database |
 | `make flow` | Synthesis through detailed placement, timing per mode, the floorplan check |
-| `make signoff` | The whole flow to GDS and the ECO of release 1.1 on it, then for each release the hand-off views, `signoff run` in every mode and corner, and the project's own checks: skew, clock-cell drop, IR maps and per-layer breakdown, scan shift and four-state reset on the routed netlist, floorplan, and the timing models against the routed block |
+| `make signoff` | The whole flow to GDS and the ECO of release 1.1 on it, then for each release the hand-off views, `signoff run` in every mode and corner, and the project's own checks: skew, clock-cell drop, IR maps and per-layer breakdown, tap currents, scan shift and four-state reset on the routed netlist, floorplan, and the timing models against the routed block |
 | `make eco1` | Release 1.1: the patched copy of the sources (`make eco1-source`), its synthesis, the ECO patch of release 1.0's final database, and the timing ECO, final and GDS stages on it, in `build/orbitar_wrs_eco1` |
 | `make eco1-views`, `make eco1-handoff`, `make eco1-handoff-maps` | Release 1.1's views, and its hand-off set in `handoff/release_1.1/` |
 | `make compare-release-models` | Port arcs of release 1.1's timing models against release 1.0's |
