@@ -202,3 +202,10 @@ Every recorded figure of both releases equals its row in ``runs/signoff.csv`` wi
 Not checked: the hand-off views were built for the timing models but not compared with a
 committed set, since the derivative has none yet. Density rules were not run. Setup slack
 of 0.008 ns leaves no margin for the derivative's closure.
+
+CI
+--
+
+``.ci/run`` on a clean clone of 7f44774 with an empty home folder and ``THREADS=4`` passed
+all 14 steps in 14 min 24 s, the releases' group and the derivative's side by side, while
+a clean clone built the derivative with eight more threads.
