@@ -25,6 +25,10 @@ the chip, not a drop-in replacement for release 1.0. Its sources are release 1.1
 
 ![Layout of the four-lane derivative](doc/layout_4lane.png)
 
+The routed derivative of run 17, drawn from its GDS. Its placement, with the lanes, the
+rotator and the capture flops coloured, is `doc/placement_4lane.png`, and its virus IR
+maps are `doc/ir/virus_4lane_VDD.png` and `doc/ir/virus_4lane_VSS.png`.
+
 **Status: both releases signed off.** Run 15, `make signoff` from a clean checkout with
 an empty build folder and a Python without the project's packages (built at c45dea6 and
 brought forward to cd79417, which changed no input of the flow's stages), ended in
