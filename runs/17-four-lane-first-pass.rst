@@ -209,3 +209,16 @@ CI
 ``.ci/run`` on a clean clone of 7f44774 with an empty home folder and ``THREADS=4`` passed
 all 14 steps in 14 min 24 s, the releases' group and the derivative's side by side, while
 a clean clone built the derivative with eight more threads.
+
+Rebuild from a clean clone
+--------------------------
+
+``make lanes4 THREADS=8`` in a clean clone of af89f68 (08:50 to 10:46, 110 minutes, with
+the releases' sign-off and CI running beside it) rebuilt the derivative from committed
+files. The synthesized netlist, every database from floorplan to detailed placement and
+the clock tree, ``10_route.odb``, ``11_eco.odb``, ``final.odb``, ``final.def``,
+``final.v`` and the scan chain report equal the workspace build's byte for byte.
+``9_groute.odb`` differs, though its log matches line for line apart from run times, and
+the routed database after it is the same. The GDS differs in 1,290 bytes, at offsets in
+the pattern of the library's and structures' date fields (the first at bytes 18 to 90);
+it was not compared further. The clone was not signed off.

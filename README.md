@@ -97,7 +97,8 @@ The ECO's own goals, with bounds derived from the patch before the sign-off run 
 (`runs/17-four-lane-first-pass.rst`), `make signoff-4lane` on the build of commit 4ab3af9
 with the ECO stage of ba8eb41, ended in SIGNOFF PASS with 29 checks in every mode and
 corner, and the project's own eleven checks passed on its build. Nothing stands in
-`signoff/pending`. The bench, coverage and mutants at four lanes, the synthesis, the
+`signoff/pending`. A clean clone rebuilt the same final database, DEF and netlist byte for
+byte with `make lanes4` (run 17); it was not signed off. The bench, coverage and mutants at four lanes, the synthesis, the
 outline and the placement are in run 16 (`runs/16-four-lane-placement.rst`). The
 derivative's closure, hand-off set (`handoff/4lane/`) and release follow once its outline
 and taps are in its locked limits; until then `signoff/orbitar_wrs_4lane.toml` carries
