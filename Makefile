@@ -378,7 +378,7 @@ lanes4: lanes4-source
 signoff-4lane: lanes4
 	@mkdir -p $(dir $(LANES4_SIGNOFF_OUT))
 	bash scripts/signoff_all.sh $(LANES4_BUILD) $(LANES4_SIGNOFF_OUT) signoff/orbitar_wrs_4lane.toml \
-	    FLOW=$(LANES4_FLOW) SIGNOFF_OUT=$(LANES4_SIGNOFF_OUT) TAP_SOURCES=signoff/orbitar_wrs_4lane.toml \
+	    FLOW=$(LANES4_FLOW) SIGNOFF_OUT=$(LANES4_SIGNOFF_OUT) \
 	    RTL_FILES="$$(python3 scripts/design_files.py $(LANES4_SOURCE)/design.json)" \
 	    2>&1 | tee $(LANES4_SIGNOFF_OUT).log
 
@@ -472,12 +472,12 @@ ir-map: | $(VENV_READY)
 	$(PYTHON) scripts/ir_map.py $(IR_DIR)/VSS.voltage.csv $(BUILD)/reports/ir_VSS.png $(IR_MAP_OPTIONS)
 
 # Current of each supply tap from a sign-off run's current files, with the
-# taps of TAP_SOURCES
-TAP_SOURCES ?= signoff/orbitar_wrs.limits.toml
+# taps that SIGNOFF_CONFIG resolves to
+SIGNOFF_CONFIG ?= signoff/orbitar_wrs.toml
 .PHONY: tap-currents
 tap-currents: | $(VENV_READY)
 	@mkdir -p $(BUILD)/reports
-	$(PYTHON) scripts/tap_currents.py --ir-dir $(IR_DIR) --limits $(TAP_SOURCES) \
+	$(PYTHON) scripts/tap_currents.py --ir-dir $(IR_DIR) --config $(SIGNOFF_CONFIG) \
 	    --power-mw $(IR_POWER_MW) --report $(BUILD)/reports/tap_currents.txt
 
 # The cell list comes from IR_ODB, so it must be the database that IR_DIR

@@ -40,7 +40,7 @@ step ir-maps make "${make_args[@]}" IR_DIR="$out/ir" IR_POWER= ir-map
 step ir-breakdown make "${make_args[@]}" IR_ODB="$build/final.odb" VIRUS_REPORT="$out/report.json" ir
 
 # Current of each tap at the sign-off run's virus power
-step tap-currents make "${make_args[@]}" IR_DIR="$out/ir" \
+step tap-currents make "${make_args[@]}" IR_DIR="$out/ir" SIGNOFF_CONFIG="$config" \
     IR_POWER_MW="$(python3 scripts/ir_voltage.py --virus-power "$out/report.json")" tap-currents
 
 step scan-shift make "${make_args[@]}" SCAN_ODB="$build/final.odb" check-scan

@@ -19,6 +19,37 @@ def read_segments(path):
     return read_table(path, CURRENT_HEADER, parse, "segments")
 
 
+def power_sources(config):
+    """[power] sources of a sign-off configuration, found through its includes.
+
+    Included files may not override one another, so exactly one of them may
+    state the sources.
+    """
+    found = []
+    pending = [Path(config)]
+    seen = set()
+    while pending:
+        path = pending.pop(0)
+        if path in seen:
+            continue
+        seen.add(path)
+        if not path.is_file():
+            raise SystemExit(f"tap_currents.py: {path} not found")
+        table = tomllib.loads(path.read_text())
+        sources = table.get("power", {}).get("sources")
+        if sources is not None:
+            found.append((path, sources))
+        included = table.get("include", [])
+        pending.extend(Path(name) for name in ([included] if isinstance(included, str) else included))
+    if len(found) != 1:
+        raise SystemExit(f"tap_currents.py: {config} resolves to {len(found)} sets of [power] sources")
+    path, sources = found[0]
+    for rail in ("VDD", "VSS"):
+        if not sources.get(rail):
+            raise SystemExit(f"tap_currents.py: {path} gives no {rail} sources")
+    return sources
+
+
 def outer_rails():
     match = re.search(r"^set bar_outer_net \{(\w+) (\w+) (\w+) (\w+)\}", SETTINGS.read_text(), re.MULTILINE)
     if not match:
@@ -29,12 +60,12 @@ def outer_rails():
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--ir-dir", required=True, help="ir folder of a sign-off run")
-    parser.add_argument("--limits", required=True, help="limits file with the [power] sources")
+    parser.add_argument("--config", required=True, help="sign-off configuration whose includes give the taps")
     parser.add_argument("--power-mw", type=float, required=True, help="virus power of that run")
     parser.add_argument("--report", help="report to write")
     arguments = parser.parse_args()
 
-    sources = tomllib.loads(Path(arguments.limits).read_text())["power"]["sources"]
+    sources = power_sources(arguments.config)
     supply = setting("supply_voltage")
     bar_width = setting("bar_width_um")
     stub_half = setting("tap_stub_width_um") / 2.0

@@ -19,6 +19,17 @@ workload = "test=virus"
 from_ns = "virus_start_ns"
 to_ns = "virus_end_ns"
 
+# Supply taps from the chip's TopMetal2 straps: three per rail on each long
+# edge, at the centres of the frozen outline's TopMetal1 tap pins
+sources.VDD = [
+    ["TopMetal1", 591.28, 5.00], ["TopMetal1", 1785.88, 5.00], ["TopMetal1", 2980.48, 5.00],
+    ["TopMetal1", 591.28, 890.86], ["TopMetal1", 1785.88, 890.86], ["TopMetal1", 2980.48, 890.86],
+]
+sources.VSS = [
+    ["TopMetal1", 603.28, 5.00], ["TopMetal1", 1797.88, 5.00], ["TopMetal1", 2992.48, 5.00],
+    ["TopMetal1", 603.28, 890.86], ["TopMetal1", 1797.88, 890.86], ["TopMetal1", 2992.48, 890.86],
+]
+
 # Clocks by mode
 [[timing.clock]]
 name = "clk_smp"
@@ -96,3 +107,19 @@ max = 0
 [[goal]]
 figure = "macro_area_um2"
 min = 724900
+
+# Frozen outline: a 4:1 strip at 52% starting utilization of the frozen
+# four-lane netlist, 3,583.68 x 895.86 um, in the chip's slot for it
+[[goal]]
+figure = "die_area_um2"
+max = 3210476
+
+[[goal]]
+figure = "die_width_um"
+min = 3583.67
+max = 3583.69
+
+[[goal]]
+figure = "die_height_um"
+min = 895.85
+max = 895.87
