@@ -602,3 +602,29 @@ $(BUILD)/reports/timing_model_%.txt: $(VIEW_DIR)/orbitar_wrs_%.lib $(VIEW_DIR)/o
 	    $(OPENROAD_RUN) -log $(BUILD)/logs/timing_model_$*.log scripts/check_timing_model.tcl
 	$(PYTHON) scripts/check_timing_model.py --lib $(or $(TIMING_MODEL_LIB_$(call corner_role,$*)),$(VIEW_DIR)/orbitar_wrs_$*.lib) \
 	    --sta $(BUILD)/reports/timing_model_$*.sta --load $(TIMING_MODEL_LOAD) --report $@
+
+# ---------------------------------------------------------------------------
+# Formal check of the four-lane gather: lane 2's tap b never reaches window
+# word 8 while STEP keeps to the CSR's write check, by k-induction on a copy
+# of the sources with the derivative's patches. formal-gather-bad widens
+# STEP_MAX in its own copy (formal/step_wide.patch) and passes only when the
+# same property fails there, with its counterexample trace.
+
+SBY ?= sby
+FORMAL_BUILD = build/formal
+FORMAL_RUN = $(FORMAL_BUILD)/gather_offset
+
+.PHONY: formal-gather formal-gather-bad
+formal-gather:
+	@mkdir -p $(FORMAL_BUILD)
+	python3 eco/make_source.py $(foreach patch,$(LANES4_PATCHES),--patch $(patch)) --out $(FORMAL_BUILD)/src
+	$(SBY) -f --prefix $(FORMAL_RUN) formal/gather_offset.sby prove
+	grep -q '^PASS' $(FORMAL_RUN)_prove/status
+
+formal-gather-bad:
+	@mkdir -p $(FORMAL_BUILD)
+	python3 eco/make_source.py $(foreach patch,$(LANES4_PATCHES) formal/step_wide.patch,--patch $(patch)) --out $(FORMAL_BUILD)/wide
+	$(SBY) -f --prefix $(FORMAL_RUN) formal/gather_offset.sby wide
+	grep -q '^FAIL' $(FORMAL_RUN)_wide/status
+	grep 'failed assertion gather_offset.index_b_bit3 ' $(FORMAL_RUN)_wide/logfile.txt
+	grep 'counterexample trace' $(FORMAL_RUN)_wide/logfile.txt
