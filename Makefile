@@ -279,16 +279,29 @@ endif
 	    --chains $(SCAN_CHAINS) --out $(BUILD)/scan/shift
 
 # ---------------------------------------------------------------------------
-# Sign-off: the whole flow to GDS for release 1.0 and its ECO release 1.1,
-# then every check of the sign-off command and the project's own checks on
-# each database
+# Sign-off: the whole flow to GDS for release 1.0, its ECO release 1.1 and the
+# four-lane derivative, then every check of the sign-off command and the
+# project's own checks on each database. The releases and the derivative
+# build side by side, each at THREADS, with a log each under build/signoff.
 
 SIGNOFF_OUT ?= build/signoff/orbitar_wrs
 
-.PHONY: signoff
+.PHONY: signoff signoff-releases
+signoff: | $(VENV_READY)
+	@mkdir -p build/signoff
+	status=0; \
+	$(MAKE) signoff-releases > build/signoff/releases.log 2>&1 & \
+	releases=$$!; \
+	$(MAKE) signoff-4lane > build/signoff/lanes4.log 2>&1 & \
+	lanes4=$$!; \
+	wait $$releases || status=1; \
+	wait $$lanes4 || status=1; \
+	grep -h -e '^SIGNOFF ' -e '^signoff ' build/signoff/releases.log build/signoff/lanes4.log; \
+	exit $$status
+
 # Both releases are signed off side by side, each with its log beside its
 # run folder, which the sign-off command empties.
-signoff: $(BUILD)/1_synth.v $(BUILD)/final.odb $(BUILD)/final.gds eco1
+signoff-releases: $(BUILD)/1_synth.v $(BUILD)/final.odb $(BUILD)/final.gds eco1
 	@mkdir -p $(dir $(SIGNOFF_OUT)) $(dir $(ECO_SIGNOFF_OUT))
 	status=0; \
 	bash scripts/signoff_all.sh $(BUILD) $(SIGNOFF_OUT) signoff/orbitar_wrs.toml > $(SIGNOFF_OUT).log 2>&1 & \
@@ -374,13 +387,25 @@ lanes4-place: lanes4-source
 lanes4: lanes4-source
 	$(LANES4_MAKE) $(LANES4_BUILD)/1_synth.v $(LANES4_BUILD)/final.odb $(LANES4_BUILD)/final.gds
 
-# The derivative's sign-off run and the project's own checks on its build
+# The derivative's sign-off run, with the release bars, and the project's
+# own checks on its build. Its hand-off holds the virus IR maps to the
+# sign-off run's, so they are drawn first from a run of the ir check alone.
 signoff-4lane: lanes4
 	@mkdir -p $(dir $(LANES4_SIGNOFF_OUT))
+	SIGNOFF_ARGS=--release MAPS_OUT=$(LANES4_SIGNOFF_OUT)_ir HANDOFF_DIR=$(LANES4_HANDOFF) \
 	bash scripts/signoff_all.sh $(LANES4_BUILD) $(LANES4_SIGNOFF_OUT) signoff/orbitar_wrs_4lane.toml \
 	    FLOW=$(LANES4_FLOW) SIGNOFF_OUT=$(LANES4_SIGNOFF_OUT) \
 	    RTL_FILES="$$(python3 scripts/design_files.py $(LANES4_SOURCE)/design.json)" \
 	    2>&1 | tee $(LANES4_SIGNOFF_OUT).log
+
+# The derivative's hand-off set: views from its build, maps from its last
+# sign-off run
+LANES4_HANDOFF = handoff/4lane
+.PHONY: lanes4-handoff lanes4-handoff-maps
+lanes4-handoff: lanes4
+	$(LANES4_MAKE) HANDOFF_DIR=$(LANES4_HANDOFF) handoff
+lanes4-handoff-maps:
+	$(LANES4_MAKE) HANDOFF_DIR=$(LANES4_HANDOFF) handoff-maps
 
 # Pictures of the derivative: placed, with the cells by group, and routed
 .PHONY: lanes4-pictures

@@ -24,7 +24,15 @@ done
 # set to them
 step views make "${make_args[@]}" views
 
-# SIGNOFF_ARGS may add options such as --record
+# Where the configuration holds committed IR maps to the build (MAPS_OUT
+# set), they are drawn first from a run of the ir check alone
+if [[ -n ${MAPS_OUT:-} ]]; then
+    step maps-ir signoff run "$config" "${defines[@]}" --only ir --out "$MAPS_OUT"
+    step maps-clock-cells make "${make_args[@]}" IR_ODB="$build/final.odb" IR_DIR="$MAPS_OUT/ir" IR_POWER= check-clock-drop
+    step maps make "${make_args[@]}" IR_DIR="$MAPS_OUT/ir" IR_POWER= ir-map
+fi
+
+# SIGNOFF_ARGS may add options such as --release or --record
 step signoff signoff run "$config" "${defines[@]}" ${SIGNOFF_ARGS:-} --out "$out"
 
 # Skew on the parasitics that the sign-off run extracted
@@ -35,6 +43,11 @@ step skew make "${make_args[@]}" SKEW_ODB="$build/final.odb" \
 # Clock-cell drop and maps from the sign-off run's voltage files, which are at the virus power
 step clock-drop make "${make_args[@]}" IR_ODB="$build/final.odb" IR_DIR="$out/ir" IR_POWER= check-clock-drop
 step ir-maps make "${make_args[@]}" IR_DIR="$out/ir" IR_POWER= ir-map
+if [[ -n ${MAPS_OUT:-} ]]; then
+    for rail in VDD VSS; do
+        step "maps-equal-$rail" cmp "$build/reports/ir_$rail.png" "$HANDOFF_DIR/orbitar_wrs_ir_virus_$rail.png"
+    done
+fi
 
 # Per-layer breakdown of the project's own analysis, at the sign-off run's virus power
 step ir-breakdown make "${make_args[@]}" IR_ODB="$build/final.odb" VIRUS_REPORT="$out/report.json" ir

@@ -13,3 +13,33 @@ build = "build/orbitar_wrs_4lane"
 synth = "$build/1_synth.v"
 odb = "$build/final.odb"
 gds = "$build/final.gds"
+
+# The derivative's hand-off set, held to its build
+[[rebuilt]]
+committed = "handoff/4lane/orbitar_wrs.lef"
+built = "$build/views/orbitar_wrs.lef"
+
+[[rebuilt]]
+committed = "handoff/4lane/orbitar_wrs_slow_1p08V_125C.lib"
+built = "$build/views/orbitar_wrs_slow_1p08V_125C.lib"
+
+[[rebuilt]]
+committed = "handoff/4lane/orbitar_wrs_typ_1p20V_25C.lib"
+built = "$build/views/orbitar_wrs_typ_1p20V_25C.lib"
+
+[[rebuilt]]
+committed = "handoff/4lane/orbitar_wrs_fast_1p32V_m40C.lib"
+built = "$build/views/orbitar_wrs_fast_1p32V_m40C.lib"
+
+[[rebuilt]]
+committed = "handoff/4lane/orbitar_wrs_pins.csv"
+built = "$build/views/orbitar_wrs_pins.csv"
+
+# Drawn from a sign-off run's voltage files before the full run
+[[rebuilt]]
+committed = "handoff/4lane/orbitar_wrs_ir_virus_VDD.png"
+built = "$build/reports/ir_VDD.png"
+
+[[rebuilt]]
+committed = "handoff/4lane/orbitar_wrs_ir_virus_VSS.png"
+built = "$build/reports/ir_VSS.png"
