@@ -401,7 +401,9 @@ signoff-4lane: lanes4
 # The derivative's hand-off set: views from its build, maps from its last
 # sign-off run
 LANES4_HANDOFF = handoff/4lane
-.PHONY: lanes4-handoff lanes4-handoff-maps
+.PHONY: lanes4-views lanes4-handoff lanes4-handoff-maps
+lanes4-views: lanes4
+	$(LANES4_MAKE) views
 lanes4-handoff: lanes4
 	$(LANES4_MAKE) HANDOFF_DIR=$(LANES4_HANDOFF) handoff
 lanes4-handoff-maps:
