@@ -514,10 +514,10 @@ Its sources are made by patch, as release 1.1's are. ``make lanes4-source`` copi
 applies ``eco/format.patch`` and then ``lanes4/lanes.patch``, which sets the default of
 ``LANES`` to 4, and writes the result to ``build/orbitar_wrs_4lane/src``. Because the
 default changes in the sources, synthesis, the testbench and the model checks all elaborate
-four lanes. The flow scripts are release 1.0's, unchanged, and the build folder is
-``build/orbitar_wrs_4lane``. The sign-off configuration ``signoff/orbitar_wrs_4lane.toml``
-includes locked limits that are release 1.0's, with goals for four lanes in the bench and
-without the outline and the tap positions, which are not known before the first full pass.
+four lanes. The stage scripts are a copy of release 1.0's with ``lanes4/flow.patch``, and
+the build folder is ``build/orbitar_wrs_4lane``. The sign-off configuration
+``signoff/orbitar_wrs_4lane.toml`` includes locked limits that are release 1.0's, with
+goals for four lanes in the bench, the frozen outline and the twelve tap centres.
 In the derivative ``FORMAT`` is synthesized with the rest of the logic rather than added by
 ECO, and its sign-bit flops are ``smp_data[15]``, ``[31]``, ``[47]`` and ``[63]``.
 
@@ -655,8 +655,12 @@ lengthens three kinds of path:
 
 We expect these to use part of that slack. The first full pass (run 17) closed at the slow
 corner with 0.008 ns of setup slack, on a product path inside lane 2's interpolator, so
-the paths that the fourth lane lengthens were not the worst. That margin is thin, and the
-derivative's closure must widen it.
+the paths that the fourth lane lengthens were not the worst. The last 3.0 ns of that path
+were a string of 28 buffers of fanout 1, left by the setup repair at global route. The
+derivative's route stage removes such chains before detailed routing, and the closed
+derivative has +0.359 ns of setup slack at the slow corner and +0.025 ns of hold slack at
+the fast corner (run 18). Its worst setup path is the next bit of the same product,
+without a chain.
 
 The virus workload drew 101.9 mW at three lanes, 35.7 mW of it in the macros and 25.6 mW
 in the clock network. The macros still read sixteen banks a cycle, and one more
@@ -665,7 +669,8 @@ on each rail. Scaled from release 1.0's sign-off, the block's worst drop is expe
 3.5 mV, against the limits of 19.2 mV per rail (1.6% at 1.0 times the virus power) and
 14.4 mV at any clock-tree cell. The grid keeps release 1.0's budget of 12 mV at 1.0 times
 the virus power. At the measured virus power (table above) the worst drop is 3.07 mV on
-VDD and 2.98 mV on VSS, both at clock-tree buffers (run 17).
+VDD and 2.98 mV on VSS, both at clock-tree buffers (run 17), and 3.07 and 2.96 mV in the
+closed derivative (run 18).
 
 The scan ports are those of release 1.0 and there is no ninth scan port. About 5,270
 ``clk_smp`` flops are stitched by location into the seven ``clk_smp`` chains, about 753 on

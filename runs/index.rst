@@ -169,3 +169,12 @@ is the worst hold slack at the stage reached. Area is cells and macros.
      - 0
      - 0
      - 1,708,737
+   * - :doc:`18-four-lane-setup-margin`
+     - 09afd18
+     - four-lane derivative: buffer chains removed before detailed routing, to GDS; sign-off slack, placement, routing, power and IR
+     - +0.359
+     - 0
+     - +0.025 (fast)
+     - 0
+     - not run (router 0)
+     - 1,706,870
