@@ -17,7 +17,7 @@ module gather_offset
     input  logic [BANKS-1:0][SAMPLE_BITS-1:0] bank_data
 );
 
-    // We add no assumptions. Every input is free from power-up on, clock, reset
+    // The wrapper adds no assumptions. Every input is free from power-up on, clock, reset
     // and scan enable included, so the register port, the sequencer head, the
     // gather clock enable and the bank words cover whatever orbitar_wrs drives.
     // STEP reaches the lanes only from the CSR, so its one bound is the write
@@ -163,7 +163,7 @@ module gather_offset
     );
 
     // Stages loaded since reset. The lane offset register and the gather's tap
-    // control have no reset and power up at any value, so we check a stage only
+    // control have no reset and power up at any value, so a stage is checked only
     // once it holds an offset formed after the CSR was reset. In the block, the
     // first word's taps at edge 8 are the first to read a loaded stage 4.
     logic       reset_seen = 1'b0;

@@ -2,8 +2,8 @@ Run 18: four-lane derivative, setup margin
 ==========================================
 
 Run 17 closed the derivative at +0.008 ns of setup slack at the slow corner, on
-``g_lane[2].u_interp.m_at10[9]_reg`` to ``prod1_high[13]_reg``. We read that path on the
-routed database with the sign-off run's extracted parasitics before changing anything.
+``g_lane[2].u_interp.m_at10[9]_reg`` to ``prod1_high[13]_reg``. That path was read on the
+routed database with the sign-off run's extracted parasitics before anything was changed.
 
 Cause
 -----
@@ -30,8 +30,8 @@ at global route, which took the estimate from -0.974 to -0.503 ns with 1,197 buf
 clock tree stage already removes such chains after its repair, but in the global-route
 stage that removal runs inside the router's incremental session, which crashed it
 (``GlobalRouter::removeNet``). Only four endpoints were below +0.40 ns after sign-off
-extraction in run 17, all of them ``g_lane[2].u_interp.prod1_high`` bits. We traced the
-chain on the worst of them only.
+extraction in run 17, all of them ``g_lane[2].u_interp.prod1_high`` bits. Only the chain on
+the worst of them was traced.
 Release 1.0's build carries such chains too (198 buffers, up to 48 in a row), but none on
 a path near its worst.
 
