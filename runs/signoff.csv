@@ -27,7 +27,7 @@ orbitar_wrs_4lane,bench_virus_start_ns,52649.9
 orbitar_wrs_4lane,cell_area_um2,981921
 orbitar_wrs_4lane,core_area_um2,2.76137e+06
 orbitar_wrs_4lane,die_area_um2,3.21048e+06
-orbitar_wrs_4lane,excepted_endpoints,6792
+orbitar_wrs_4lane,excepted_endpoints,6796
 orbitar_wrs_4lane,exceptions,12
 orbitar_wrs_4lane,hold_slack_ns,0.025098
 orbitar_wrs_4lane,max_delays_ns,48.695
@@ -36,7 +36,7 @@ orbitar_wrs_4lane,power_mw,118.787
 orbitar_wrs_4lane,samples_per_lane_cycle,1
 orbitar_wrs_4lane,setup_slack_ns,0.358602
 orbitar_wrs_4lane,synth_cells,45342
-orbitar_wrs_4lane,timed_endpoints,37921
+orbitar_wrs_4lane,timed_endpoints,37923
 orbitar_wrs_4lane,trigger_latency_spread_cycles,0
 orbitar_wrs_4lane,wire_length_um,3.0415e+06
 orbitar_wrs_eco1,bench_lanes,3
