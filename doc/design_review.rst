@@ -9,7 +9,8 @@ found. The release 1.1 change (``FORMAT``) was reviewed in the same way by a rev
 had no part in it, given the interface document, the specification and the patch; rows 16
 to 19 are its findings, for which the reviewer ran the patched bench and two probe
 benches of its own. Rows 20 to 24 are the findings of the review of the four-lane
-derivative's plan (specification, Four-lane derivative). Each row names the testbench run
+derivative's plan (specification, Four-lane derivative), and rows 25 and 26 two faults
+found in its first full pass. Each row names the testbench run
 or flow run that covers it. The runs are those of the top-level testbench
 (``+test=NAME``) and the run records in ``runs/``.
 
@@ -171,6 +172,7 @@ or flow run that covers it. The runs are those of the top-level testbench
        lanes. The derivative's limits add the goals ``bench_lanes`` (exactly 4) and
        ``bench_samples_per_cycle`` (at least 4.0).
      - ``bench_lanes`` and ``bench_samples_per_cycle`` in CI's bench run of the derivative
+       and in its sign-off run of run 19
    * - 21
      - The scan plan assumed eight equal chains. Chain 7 keeps the 69 ``reg_clk`` flops and
        there is no ninth scan port, so the fourth lane's flops must go into the seven
@@ -179,7 +181,7 @@ or flow run that covers it. The runs are those of the top-level testbench
      - Seven ``clk_smp`` chains of about 753 flops (30 us of shift at 25 MHz) and the
        ``reg_clk`` chain.
      - Floorplan check's scan rules; ``make check-scan`` on the routed netlist, run
-       17
+       19
    * - 22
      - The derivative's die (about 3,580 x 895 um) does not fit release 1.0's slot
        (3,417.12 x 854.28 um). Four lanes in that slot would start at 57.5% and route near
@@ -188,7 +190,7 @@ or flow run that covers it. The runs are those of the top-level testbench
      - The derivative takes a new slot with an outline derived from its own netlist, and is
        not a drop-in replacement for release 1.0.
      - Specification and integration notes, Four-lane derivative, which give both
-       footprints
+       footprints; the locked die goals, passed in run 19
    * - 23
      - The chip's drop up to the taps adds to the block's. At about 100 mA a rail, a chip
        grid sized to the 20.5 mV that release 1.0's notes leave it (at 85 mA a rail) would
@@ -199,13 +201,31 @@ or flow run that covers it. The runs are those of the top-level testbench
      - The integration notes give the split of the 2% at the derivative's current, and
        their Supplies section leaves the chip 0.75% (9 mV) for any layout of the block.
      - Integration notes, Supplies and Four-lane derivative; ``ir`` and ``make
-       tap-currents`` on the derivative's sign-off run,
-       17
+       tap-currents`` on the derivative's sign-off run, run 19
    * - 24
      - The cell ceiling of 64,000 could be taken for a three-lane figure and raised for
        four lanes, while the requirements' estimate of 32,000 cells describes four lanes.
      - low
      - The ceiling stays at 64,000 in the derivative's limits, a size bar of 96,000
        synthesized cells.
-     - ``size`` check of the derivative's sign-off run,
-       17
+     - ``size`` check of the derivative's sign-off run, run 19
+   * - 25
+     - The derivative's first full pass closed with 0.008 ns of setup slack at the slow
+       corner, on a product path of lane 2, which leaves the chip no room for its own
+       changes.
+     - high
+     - The path held a string of 28 buffers of fanout 1 (3.0 ns) that the setup repair at
+       global route had left. The derivative's route stage removes such chains before
+       detailed routing and routes the block globally again (``lanes4/flow.patch``).
+     - ``slack`` in the derivative's sign-off run, +0.359 ns in runs 18 and 19
+   * - 26
+     - The mutant ``u_gather.g_lane[2].index_b[3]`` stuck at 0 survives the derivative's
+       bench. The bit can only be set if lane 2's tap offset reaches 7, and that was
+       argued from the ``STEP`` bound alone.
+     - low
+     - None in the design. The mutant is equivalent once the gather's control stages hold
+       an offset formed after reset: ``make formal-gather`` proves by k-induction that
+       the bit stays 0 under the CSR's own write check (``STEP`` at most 0x100000), and
+       ``make formal-gather-bad`` sees the same property fail with the bound widened to
+       0x180001.
+     - ``make formal-gather`` and ``make formal-gather-bad`` in CI's derivative group

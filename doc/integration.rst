@@ -310,9 +310,30 @@ needs a new slot at the chip and is not a drop-in replacement for release 1.0. I
 is larger, its sample bus has 65 pins on the south edge instead of 49, and its taps lie
 elsewhere. Clocks, resets, port budgets and the other pins are those of release 1.0, and
 the ports and registers are described in the interface document (Orbitar-WRS interface,
-Ports, Four lanes). Its hand-off set, with its LEF abstract, timing models, pin order and
-IR maps, will be committed in ``handoff/4lane/`` once the derivative is closed. The
-figures below come from its sign-off run, run 17.
+Ports, Four lanes). The derivative is release 2.0. The figures below come from run 19, the
+sign-off of release 2.0's clean build, whose figures equal those of the build of run 18.
+
+Its hand-off set is in ``handoff/4lane/``, with the same files as release 1.0's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``orbitar_wrs.lef``
+     - Abstract with the derivative's outline, 209 signal pins, the twelve taps and the
+       antenna areas of each pin
+   * - ``orbitar_wrs_slow_1p08V_125C.lib``, ``_typ_1p20V_25C.lib``, ``_fast_1p32V_m40C.lib``
+     - Timing models of the ``func`` mode, each written in a session with only its own
+       corner's libraries loaded
+   * - ``orbitar_wrs_pins.csv``
+     - Pin order, with the centres of the drawn and the mirrored copy
+   * - ``orbitar_wrs_ir_virus_VDD.png``, ``orbitar_wrs_ir_virus_VSS.png``
+     - Static IR drop of each rail at the virus power, from the sign-off run's voltage files
+
+The derivative's sign-off run holds each of these files to the one it has just built, the
+maps included. Its GDS, netlists, SPEF of each corner and SDC of each mode are built by
+``make lanes4`` and ``make lanes4-views`` and are not committed.
 
 .. list-table:: Footprints
    :header-rows: 1
@@ -353,9 +374,24 @@ they do for release 1.0 (see Placement of the two copies).
 
 The derivative draws more current than release 1.0, so the split of the 2% changes. On the
 virus workload it was expected to draw about 115 to 120 mW, about 100 mA on each rail
-against release 1.0's 85 mA, and it draws 118.9 mW
-(99.1 mA on each rail). The chip's drop up to
-the taps grows in proportion to the current. A chip grid sized to the 20.5 mV that
+against release 1.0's 85 mA, and it draws 118.8 mW (99.0 mA on each rail). The current of
+each tap (``make tap-currents`` on the sign-off run's current files):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Taps fed through a stub (exact)
+     - Taps on the rail's outer bar
+   * - VDD
+     - south: 16.2, 20.9 and 17.6 mA
+     - north: 44.3 mA together
+   * - VSS
+     - north: 16.5, 19.4 and 16.5 mA
+     - south: 46.6 mA together
+
+As for release 1.0, the middle taps carry the most, and the taps on a rail's own outer bar
+are given as their sum. The chip's drop up to the taps grows in proportion to the current. A chip grid sized to the 20.5 mV that
 release 1.0 leaves to the chip (see Supplies) would therefore drop about 24 mV at the
 derivative's current, the whole 2%, and the chip's grid to the derivative's taps must be
 sized for the derivative's current. At 1.25 times the derivative's virus power the split
@@ -384,3 +420,70 @@ is:
 Scan chains 0 to 6 hold the ``clk_smp`` flops, about 753 each, and chain 7 keeps the 69
 ``reg_clk`` flops, so a shift takes about 30 us at 25 MHz. The chain lengths of the routed
 derivative are 752, 753, 753, 752, 753, 753 and 753 flops.
+
+The insertion delay of the derivative's clocks, as its Liberty models give it for the
+rising edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Slow (1.08 V, 125 C)
+     - Typical (1.20 V, 25 C)
+     - Fast (1.32 V, -40 C)
+   * - ``clk_smp``
+     - 3.00 to 3.44 ns
+     - 1.88 to 2.21 ns
+     - 1.26 to 1.54 ns
+   * - ``reg_clk``
+     - 0.54 to 0.56 ns
+     - 0.37 to 0.40 ns
+     - 0.27 to 0.30 ns
+
+``clk_smp`` reaches the registers about 0.3 ns later than in release 1.0 at the slow
+corner, because the tree spans a wider die and four lane gates. With an ``sg13g2_buf_4``
+on the clock pin, the mean arrival at the port registers is 3.31, 2.10 and 1.44 ns for
+``clk_smp`` and 0.80, 0.52 and 0.36 ns for ``reg_clk``. ``make check-skew`` puts the 5,301 ``clk_smp`` sinks within 0.442 ns of each other
+at the slow corner (0.279 ns at the fast corner). The port budgets are release 1.0's (see
+Timing at the ports).
+
+The project's timing-model check compares the models' port arcs with STA on the routed
+derivative, with the same parasitics and 20 fF on each output. The worst difference is
+1.37 ps at the slow corner and 1.30 ps at the fast corner (clock to ``smp_data[52]``),
+against 2% or 10 ps.
+
+What the chip sees of the derivative differs from releases 1.0 and 1.1 in these items:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Releases 1.0 and 1.1
+     - Four-lane derivative
+   * - Throughput
+     - 345 MS/s, three lanes
+     - 460 MS/s, four lanes
+   * - Sample bus
+     - ``smp_data[47:0]``
+     - ``smp_data[63:0]``, 16 more pins at the east end of the south opening
+   * - ``ID`` register
+     - 0x57520003
+     - 0x57520004
+   * - ``FORMAT`` register
+     - release 1.1 only
+     - present
+   * - Outline, taps, pin centres
+     - those of release 1.0
+     - its own (tables above)
+   * - Virus power, current per rail
+     - 101.9 mW, 85 mA
+     - 118.8 mW, 99.0 mA
+   * - Setup slack at the slow corner
+     - +0.164 ns
+     - +0.359 ns
+   * - Hold slack at the fast corner
+     - +0.064 ns
+     - +0.025 ns
+
+Clocks, resets, modes, the scan ports, the load stream, the register port and its timing
+are the same as release 1.1's.

@@ -178,3 +178,12 @@ is the worst hold slack at the stage reached. Area is cells and macros.
      - 0
      - not run (router 0)
      - 1,706,870
+   * - :doc:`19-release-2.0-run`
+     - 9120154, clean checkout, derivative signed off at c0c7993
+     - all three configurations to GDS, full sign-off of each; releases 1.0 and 1.1 SIGNOFF PASS, release 2.0 SIGNOFF PASS with ``--release`` (figures: 1.0 / 1.1 / 2.0)
+     - +0.164 / +0.164 / +0.359
+     - 0 / 0 / 0
+     - +0.064 / +0.064 / +0.025 (fast)
+     - 0 / 0 / 0
+     - 0 / 0 / 0
+     - 1,524,542 / 1,525,134 / 1,706,870
