@@ -452,6 +452,14 @@ derivative, with the same parasitics and 20 fF on each output. The worst differe
 1.37 ps at the slow corner and 1.30 ps at the fast corner (clock to ``smp_data[52]``),
 against 2% or 10 ps.
 
+The sign-off's antenna check and the kit's antenna deck pass the derivative's GDS (run
+19). The stricter copy that counts only diodes (``make check-antenna-strict``) marks two
+gate polygons inside the SRAM of bank 14, at (3,180.2, 206.1 to 208.7) um under its
+``A_ADDR[6]`` and ``A_ADDR[7]`` pins, at a cumulative ratio of 210.73 against 200. By the
+routes, the net is most likely that of ``A_ADDR[7]``, which runs 123 um on Metal3 and
+20 um on Metal4 from the SRAM pin before its driver joins it on Metal5. It was not
+repaired in release 2.0. No input port's net is among the markers.
+
 What the chip sees of the derivative differs from releases 1.0 and 1.1 in these items:
 
 .. list-table::

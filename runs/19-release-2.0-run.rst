@@ -122,10 +122,35 @@ CI
 proof and its failing run among them) in 762 s, while the derivative's second sign-off
 ran beside it.
 
+``make doc/layout_4lane.png`` on this build drew the committed picture again, byte for
+byte.
+
+Antennas with drivers left out
+------------------------------
+
+``make check-antenna-strict BUILD=build/orbitar_wrs_4lane THREADS=8`` on the derivative's
+GDS (16:48 to 17:19) failed:
+
+.. code-block:: text
+
+   Markers: 8 on 2 gate polygons
+     gate ((3180.165,206.11;3180.165,206.67;3180.295,206.67;3180.295,206.11)): cumulative ratio 210.73; rules Ant.b_Metal4, Ant.b_Metal5, Ant.b_TopMetal1, Ant.b_TopMetal2
+     gate ((3180.165,207.71;3180.165,208.695;3180.295,208.695;3180.295,207.71)): cumulative ratio 210.73; rules Ant.b_Metal4, Ant.b_Metal5, Ant.b_TopMetal1, Ant.b_TopMetal2
+   FAIL
+
+Both gates lie inside the SRAM of bank 14 (placed MX at 3,079.68, 60.48 um), about 44 um
+below its pins ``A_ADDR[6]`` (x 3,182.04 to 3,182.30 um) and ``A_ADDR[7]`` (3,183.06 to
+3,183.32 um). ``A_ADDR[6]``'s net joins the pin by 4 um of Metal2 to Metal4 and runs to its
+driver on Metal5. ``A_ADDR[7]``'s net runs 123 um on Metal3 and 20 um on Metal4 from the
+pin and reaches its driver, ``place13698``, only through Metal5. The marker is therefore
+most likely on ``A_ADDR[7]``'s net; it was not traced in the GDS. Run 17's GDS had no
+marker, so the second global route of run 18 moved the net. The kit's deck and the
+sign-off's antenna check count the driver and pass. The net was not repaired in release
+2.0.
+
 Not run here
 ------------
 
-The kit's density rules (no fill), and ``make check-antenna-strict``, the stricter antenna
-deck, on the derivative's GDS. The build of run 18 was not kept, so the databases of this
+The kit's density rules (no fill). The build of run 18 was not kept, so the databases of this
 run were compared with it only through the recorded figures, the hand-off set and the IR
 maps, not byte for byte.

@@ -139,7 +139,7 @@ same, and run 18 is commit 09afd18, whose flow is that of 9120154 and c0c7993.
 | Regions after scan, tree and repair | about 60% | lanes 44.5 to 50.7%, centre 49.5%, macro bands 31.6 to 39.9% placed | 16, 19 | met |
 | Lane order | lanes 0 and 1 west of the rotator, 2 and 3 east | 895, 1,367 / rotator 1,792 / 2,179, 2,545 um | 19 | met |
 | Outline and taps | the locked die and twelve tap centres | 3,583.68 x 895.86 um, taps as locked | 19 | met |
-| DRC, LVS, antennas | clean | 0 markers, clean, 0 nets | 19 | met |
+| DRC, LVS, antennas | clean | 0 markers, clean, 0 nets; the stricter antenna copy with drivers left out marks one net at 210.73 against 200 (open item) | 19 | met by the kit's rules |
 | Scan shift, four-state reset, on the routed netlist | no mismatch, no unknown output | 8 chains, 0 mismatches; 325 samples, none unknown | 19 | met |
 | Timing models against the routed block | 2% or 10 ps | worst 1.37 ps | 18, 19 | met |
 | Bench, gate simulation, coverage, mutants, equivalence | pass | pass; lines 99.5%, branches 98.0%, mutants 28 of 30 and 18 of 20 | 19 | met |
@@ -164,6 +164,16 @@ Open for the derivative:
   does not fix) stay weaknesses of the bench, since no port shows them.
 - The floorplan's lane order rests on the window registers fixed by `lanes4/flow.patch`;
   without them lane 1 placed east of the rotator (run 16).
+- Antennas with drivers left out (`make check-antenna-strict`, outside `make signoff`): on
+  release 2.0's GDS (run 19) the stricter deck marks two gate polygons inside bank 14's
+  SRAM, at (3,180.2, 206.1 to 208.7) um under its `A_ADDR[6]` and `A_ADDR[7]` pins, at a
+  cumulative ratio of 210.73 against 200 (rules Ant.b on Metal4 to TopMetal2). Run 17's
+  GDS had no marker; run 18's second global route moved these nets. The net was not traced
+  in the GDS. By the routes in the DEF it is most likely `A_ADDR[7]`'s, which runs 123 um on
+  Metal3 and 20 um on Metal4 from the SRAM pin before its driver joins it on Metal5, so the
+  gate lacks the driver's diffusion while Metal3 and Metal4 are etched. The kit's deck,
+  which counts that driver, and the sign-off's antenna check pass it. It was not repaired;
+  a diode on that net by the ECO stage is the repair, with a new sign-off run.
 - The kit's density rules were not run, as for the releases (no metal fill in the block).
 - The sign-off's comparison of the RTL with the routed netlist proves 17,708 of its 18,393
   compare points; 685, bits of the interpolators' cube products, rest on 20,000 random
