@@ -153,8 +153,10 @@ Load stream
 A word is transferred at a rising edge of ``clk_smp`` at which ``load_valid`` and
 ``load_ready`` are both high. ``load_ready`` is high only while the block is stopped, no
 playback or BIST start is pending, BIST is not running, and ``rst_smp_n`` is high. A reset of the
-``reg_clk`` domain does not affect it. The host may hold ``load_valid`` high with
-``load_ready`` low for any time. Words can be written in any order, and a later word to the
+``reg_clk`` domain does not affect it. It rises at the edge after ``PLAYING`` or
+``BIST_BUSY`` falls, unless a ``START`` or ``BIST_START`` has been performed by then. The
+host may hold ``load_valid`` high with ``load_ready`` low for any time, and may change or
+withdraw the word meanwhile. Words can be written in any order, and a later word to the
 same address overwrites an earlier one. Every accepted word reaches the memory before any
 playback or BIST that is started later.
 
@@ -171,8 +173,10 @@ The register port is a four-phase handshake on ``reg_clk``.
 
 An access takes about six ``reg_clk`` cycles from ``csr_req`` to ``csr_ack`` and about
 again to the fall of ``csr_ack``. The host must keep ``csr_req`` high until it sees
-``csr_ack``. All register effects take place in the ``clk_smp`` domain. An access
-is performed only while both domains are out of reset.
+``csr_ack``. All register effects take place in the ``clk_smp`` domain. An access is
+performed only while the ``clk_smp`` domain is out of reset. One whose request was raised
+before ``rst_reg_n`` is asserted may still be performed in the next three ``clk_smp``
+cycles (see Resets).
 
 Resets
 ------
@@ -205,7 +209,7 @@ Register map
 ------------
 
 Registers are 32 bits wide. Unlisted addresses read as zero and ignore writes. Bits not
-listed read as zero. A write marked *stopped only* is performed only while playback is
+listed read as zero. Writes to ``STATUS``, ``BIST_FAIL`` and ``ID`` are ignored. A write marked *stopped only* is performed only while playback is
 stopped (``STATUS.PLAYING`` is 0). At any other time it is dropped and sets
 ``STATUS.ERROR``.
 
@@ -227,7 +231,8 @@ stopped (``STATUS.PLAYING`` is 0). At any other time it is dropped and sets
      - R
      - Bit 0 ``PLAYING``, bit 1 ``WAITING``, bit 2 ``BIST_BUSY``, bit 3 ``BIST_DONE``,
        bit 4 ``BIST_PASS``, bit 5 ``ERROR`` (sticky), bit 6 ``LOAD_READY`` (the state of
-       ``load_ready``), bits 11:8 ``ENTRY`` (the entry being played or waited for).
+       ``load_ready``), bits 11:8 ``ENTRY`` (the entry being played or waited for; while
+       stopped, the last one, 0 after a reset). Reset: 0 but ``LOAD_READY``.
    * - 0x02
      - ``STEP``
      - RW, stopped only
@@ -244,7 +249,7 @@ stopped (``STATUS.PLAYING`` is 0). At any other time it is dropped and sets
    * - 0x05
      - ``BIST_FAIL``
      - R
-     - Bits 15:0, one fail flag per bank, set by the last BIST run.
+     - Bits 15:0, one fail flag per bank, set by the last BIST run. Reset 0.
    * - 0x06
      - ``ID``
      - R
@@ -267,7 +272,8 @@ stopped (``STATUS.PLAYING`` is 0). At any other time it is dropped and sets
 Write checks
 ~~~~~~~~~~~~
 
-* A ``STEP`` write outside 0x02000 to 0x100000 is dropped and sets ``ERROR``.
+* A ``STEP`` write whose bits 20:0 lie outside 0x02000 to 0x100000 is dropped and sets
+  ``ERROR``.
 * A ``SEQ_A`` write with ``LENGTH_BLK`` of 0 or above 512 is dropped and sets ``ERROR``.
 * Bits outside the listed fields are ignored.
 
@@ -293,7 +299,8 @@ are ignored. ``START`` and ``BIST_START`` together are dropped and set ``ERROR``
    * - ``STOP``
      - Always
      - Playback or a trigger wait ends. The words already in the pipeline are delivered,
-       then ``smp_valid`` stays low. ``PLAYING`` falls at once. No effect on BIST or on a
+       the last of them 12 edges after the edge that performs ``STOP``, then ``smp_valid``
+       stays low. ``PLAYING`` falls at once. No effect on BIST or on a
        stopped block.
    * - ``BIST_START``
      - Playback stopped, BIST not running, no start pending
@@ -432,7 +439,10 @@ Waits and starts
 After ``START`` with a non-waiting first entry, the first word appears a few cycles after
 the load path has drained. This delay is not specified and may change. ``WAITING`` is 1
 from the moment the sequencer waits, after a ``START`` or after a stretch that ends at a
-waiting entry, until the trigger.
+waiting entry, until the trigger. After a stretch that ends at a waiting entry, ``WAITING``
+rises at the edge that issues the stretch's last word into the pipeline, 12 edges before
+that word leaves, and a trigger at that edge or later acts. After ``START`` it rises a few
+cycles after the load path has drained, a delay that is not specified either.
 
 Outcomes where requests meet
 ----------------------------
@@ -444,7 +454,7 @@ Outcomes where requests meet
    * - Case
      - Outcome
    * - Load word offered while playing, during BIST or while a start is pending
-     - Not accepted: ``load_ready`` is low. The host keeps ``load_valid`` high.
+     - Not accepted: ``load_ready`` is low.
    * - ``START`` or ``BIST_START`` in the cycle in which a word is accepted
      - The word is written first, then playback or BIST begins. ``load_ready`` falls in the
        cycle after the command.
