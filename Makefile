@@ -137,6 +137,17 @@ else
 # and GDS stages then run on it as they do after detailed routing.
 SLOW_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
 ECO_START = $(ECO_BASE)/final.odb $(ECO_BASE)/final.def $(ECO_BASE)/final.v $(ECO_BASE)/reports/scan_chains.txt
+ifdef ECO_EDITS
+# Edits written by a script of their own (ECO_EDITS) from the start database
+$(BUILD)/stamps/patch.hash: $(ECO_EDITS) eco/patch.tcl $(FLOW_CORNERS) $(ECO_START)
+$(BUILD)/10_route.odb: $(BUILD)/stamps/patch.hash
+	rm -f $@
+	@mkdir -p $(BUILD)/patch $(BUILD)/reports
+	BASE=$(ECO_BASE) EDITS=$(BUILD)/patch/edits.tcl CHAINS=$(ECO_BASE)/reports/scan_chains.txt \
+	    CHAINS_OUT=$(BUILD)/reports/scan_chains.txt REPORT=$(BUILD)/reports/patch.txt \
+	    $(OPENROAD_RUN) -log $(BUILD)/logs/10_edits.log $(ECO_EDITS)
+	BASE=$(ECO_BASE) EDITS=$(BUILD)/patch/edits.tcl $(OPENROAD_RUN) -log $(BUILD)/logs/10_patch.log eco/patch.tcl
+else
 $(BUILD)/stamps/patch.hash: eco/patch_netlist.py eco/patch.tcl $(FLOW_CORNERS) $(BUILD)/1_synth.v $(ECO_START)
 $(BUILD)/10_route.odb: $(BUILD)/stamps/patch.hash
 	rm -f $@
@@ -148,6 +159,7 @@ $(BUILD)/10_route.odb: $(BUILD)/stamps/patch.hash
 	    --chains $(ECO_BASE)/reports/scan_chains.txt --chains-out $(BUILD)/reports/scan_chains.txt \
 	    --edits $(BUILD)/patch/edits.tcl --report $(BUILD)/reports/patch.txt
 	BASE=$(ECO_BASE) EDITS=$(BUILD)/patch/edits.tcl $(OPENROAD_RUN) -log $(BUILD)/logs/10_patch.log eco/patch.tcl
+endif
 endif
 
 ifndef ANTENNA_BASE
@@ -313,17 +325,32 @@ endif
 	    --chains $(SCAN_CHAINS) --out $(BUILD)/scan/shift
 
 # ---------------------------------------------------------------------------
-# Sign-off: the whole flow to GDS for release 1.0, its ECO release 1.1, the
-# four-lane derivative and its antenna ECO release 2.1, then every check of
-# the sign-off command and the project's own checks on each database. The
-# releases and the derivative build side by side, each at THREADS, with a log
-# each under build/signoff. Release 2.1's sign-off waits for release 2.0's,
-# since four sign-off runs at once overran the machine's 48 GB.
+# Sign-off of release 2.2: the four-lane flow to GDS (release 2.0), its
+# antenna ECO (release 2.1) and the register port reset ECO, then every check
+# of the sign-off command and the project's own checks on release 2.2's
+# database, with logs under build/signoff.
+
+.PHONY: signoff
+signoff: | $(VENV_READY)
+	@mkdir -p build/signoff
+	$(MAKE) lanes4-eco2 > build/signoff/flow.log 2>&1 || { tail -n 30 build/signoff/flow.log; exit 1; }
+	status=0; \
+	$(MAKE) signoff-4lane-eco2 > build/signoff/release_2.2.log 2>&1 || status=1; \
+	grep -h -e '^SIGNOFF ' -e '^signoff ' build/signoff/release_2.2.log; \
+	exit $$status
+
+# The sign-off of releases 1.0 to 2.1 as make signoff ran it up to release
+# 2.1: the flow to GDS for release 1.0, its ECO release 1.1, the four-lane
+# derivative and its antenna ECO release 2.1, and every check on each
+# database. The releases and the derivative build side by side, each at
+# THREADS, with a log each under build/signoff. Release 2.1's sign-off waits
+# for release 2.0's, since four sign-off runs at once overran the machine's
+# 48 GB.
 
 SIGNOFF_OUT ?= build/signoff/orbitar_wrs
 
-.PHONY: signoff signoff-releases
-signoff: | $(VENV_READY)
+.PHONY: signoff-earlier signoff-releases
+signoff-earlier: | $(VENV_READY)
 	@mkdir -p build/signoff
 	status=0; \
 	$(MAKE) signoff-releases > build/signoff/releases.log 2>&1 & \
@@ -496,14 +523,68 @@ lanes4-eco1-handoff: lanes4-eco1
 lanes4-eco1-handoff-maps:
 	$(ANTENNA_MAKE) HANDOFF_DIR=$(ANTENNA_HANDOFF) handoff-maps
 
+# ---------------------------------------------------------------------------
+# Release 2.2, a functional ECO on release 2.1's final database: the register
+# port's crossing takes the clk_smp reset only through a flop that the reset
+# pin clears (eco/csr_reset.patch). eco/csr_reset_edits.tcl writes the edits,
+# and the timing ECO, final and GDS stages of the derivative follow.
+
+RESET_BUILD ?= build/orbitar_wrs_4lane_eco2
+RESET_PATCHES = $(LANES4_PATCHES) eco/csr_reset.patch
+RESET_SOURCE = $(RESET_BUILD)/src
+RESET_SIGNOFF_OUT ?= build/signoff/orbitar_wrs_4lane_eco2
+RESET_HANDOFF = handoff/release_2.2
+RESET_MAKE = $(MAKE) BUILD=$(RESET_BUILD) FLOW=$(LANES4_FLOW) ECO_BASE=$(ANTENNA_BUILD) \
+    ECO_EDITS=eco/csr_reset_edits.tcl SIGNOFF_OUT=$(RESET_SIGNOFF_OUT) \
+    RTL_FILES="$$(python3 scripts/design_files.py $(RESET_SOURCE)/design.json)"
+
+$(RESET_BUILD)/stamps/source.hash: eco/make_source.py $(RESET_PATCHES) $(ECO_COPIED) FORCE | $(VENV_READY)
+	@mkdir -p $(RESET_BUILD)/stamps
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+$(RESET_SOURCE)/design.json: $(RESET_BUILD)/stamps/source.hash
+	$(PYTHON) eco/make_source.py $(foreach patch,$(RESET_PATCHES),--patch $(patch)) --out $(RESET_SOURCE)
+
+.PHONY: lanes4-eco2-source lanes4-eco2 signoff-4lane-eco2 lanes4-eco2-views lanes4-eco2-handoff lanes4-eco2-handoff-maps
+lanes4-eco2-source: $(RESET_SOURCE)/design.json
+lanes4-eco2: lanes4-eco2-source lanes4-eco1
+	$(RESET_MAKE) $(RESET_BUILD)/1_synth.v $(RESET_BUILD)/final.odb $(RESET_BUILD)/final.gds
+
+signoff-4lane-eco2: lanes4-eco2
+	@mkdir -p $(dir $(RESET_SIGNOFF_OUT))
+	SIGNOFF_ARGS=--release RESET_CHECKS=1 ECO_FOLLOW=$(ANTENNA_BUILD)/antenna/nets.txt \
+	MAPS_OUT=$(RESET_SIGNOFF_OUT)_ir HANDOFF_DIR=$(RESET_HANDOFF) \
+	bash scripts/signoff_all.sh $(RESET_BUILD) $(RESET_SIGNOFF_OUT) signoff/orbitar_wrs_4lane_eco2.toml \
+	    FLOW=$(LANES4_FLOW) ECO_BASE=$(ANTENNA_BUILD) SIGNOFF_OUT=$(RESET_SIGNOFF_OUT) \
+	    RTL_FILES="$$(python3 scripts/design_files.py $(RESET_SOURCE)/design.json)" \
+	    2>&1 | tee $(RESET_SIGNOFF_OUT).log
+
+lanes4-eco2-views: lanes4-eco2
+	$(RESET_MAKE) views
+lanes4-eco2-handoff: lanes4-eco2
+	$(RESET_MAKE) HANDOFF_DIR=$(RESET_HANDOFF) handoff
+lanes4-eco2-handoff-maps:
+	$(RESET_MAKE) HANDOFF_DIR=$(RESET_HANDOFF) handoff-maps
+
+# A register read racing the assertion of rst_smp_n, with the reset tree
+# late at the crossing: release 2.2's source passes, and a copy of release
+# 2.1's sources fails
+.PHONY: check-csr-reset check-csr-reset-bad
+check-csr-reset: lanes4-eco2-source
+	bash tests/csr_reset/run.sh $(RESET_BUILD)/csr_reset $(RESET_SOURCE)/design.json
+check-csr-reset-bad: | $(VENV_READY)
+	$(PYTHON) eco/make_source.py $(foreach patch,$(LANES4_PATCHES),--patch $(patch)) --out $(RESET_BUILD)/src_2.1
+	status=0; bash tests/csr_reset/run.sh $(RESET_BUILD)/csr_reset_bad $(RESET_BUILD)/src_2.1/design.json || status=$$?; \
+	test $$status -eq 1 || { echo "check-csr-reset-bad: exit $$status, expected a failed race" >&2; exit 1; }
+
 # The SRAM input nets of a final database whose driver joins them only
 # above Metal4; fails if there is one
 .PHONY: check-antenna-sram check-antenna-def
+ANTENNA_FOLLOW ?= $(BUILD)/antenna/nets.txt
 check-antenna-sram: | $(VENV_READY)
 	@mkdir -p $(BUILD)/reports $(BUILD)/logs $(BUILD)/antenna
 	$(PYTHON) antenna/sram_nets.py --odb $(BUILD)/final.odb --lef $(SRAM_DIR)/lef/$(SRAM).lef \
 	    --log $(BUILD)/logs/antenna_nets_after.log --report $(BUILD)/reports/antenna_nets_after.txt \
-	    --nets $(BUILD)/antenna/nets_after.txt --follow $(BUILD)/antenna/nets.txt --expect-none
+	    --nets $(BUILD)/antenna/nets_after.txt --follow $(ANTENNA_FOLLOW) --expect-none
 
 # The ECO's final DEF against its start: only the listed nets' wiring may differ
 check-antenna-def: | $(VENV_READY)
@@ -557,6 +638,23 @@ check-skew: $(BUILD)/reports/skew_slow.txt $(BUILD)/reports/skew_fast.txt
 $(BUILD)/reports/skew_%.txt: FORCE
 	@mkdir -p $(BUILD)/reports $(BUILD)/logs
 	ODB=$(SKEW_ODB) CORNER=$* SPEF=$(SKEW_SPEF_$*) REPORT=$@ $(OPENROAD_RUN) -log $(BUILD)/logs/skew_$*.log scripts/check_skew.tcl
+
+# ---------------------------------------------------------------------------
+# Order of the clk_smp reset's assertion at the register port crossing, at the
+# slow and fast corners: the acknowledge must see it before any read data flop
+# does. RESET_ORDER_ODB names the database; RESET_ORDER_SPEF_<corner> may name
+# extracted parasitics, else they are estimated from the placement.
+
+RESET_ORDER_ODB ?= $(BUILD)/final.odb
+
+.PHONY: check-reset-order
+check-reset-order: $(BUILD)/reports/reset_order_slow.txt $(BUILD)/reports/reset_order_fast.txt
+
+$(BUILD)/reports/reset_order_%.txt: FORCE
+	@mkdir -p $(BUILD)/reports $(BUILD)/logs
+	rm -f $@
+	ODB=$(RESET_ORDER_ODB) CORNER=$* SPEF=$(RESET_ORDER_SPEF_$*) REPORT=$@ \
+	    $(OPENROAD_RUN) -log $(BUILD)/logs/reset_order_$*.log scripts/check_reset_order.tcl
 
 # ---------------------------------------------------------------------------
 # Static IR drop at the typical corner, fed at the twelve tap pins, with the

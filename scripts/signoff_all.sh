@@ -25,11 +25,17 @@ done
 step views make "${make_args[@]}" views
 
 # The stricter antenna deck takes half an hour, so it runs beside the rest
-if [[ -n ${ANTENNA_CHECKS:-} ]]; then
+if [[ -n ${ANTENNA_CHECKS:-} || -n ${RESET_CHECKS:-} ]]; then
     strict_log=$build/logs/antenna_strict_step.log
     make "${make_args[@]}" check-antenna-strict > "$strict_log" 2>&1 &
     strict_pid=$!
 fi
+wait_strict() {
+    local status=0
+    wait "$strict_pid" || status=$?
+    cat "$strict_log"
+    return $status
+}
 
 # Where the configuration holds committed IR maps to the build (MAPS_OUT
 # set), they are drawn first from a run of the ir check alone
@@ -73,12 +79,18 @@ step timing-model make "${make_args[@]}" check-timing-model
 if [[ -n ${ANTENNA_CHECKS:-} ]]; then
     step antenna-sram make "${make_args[@]}" check-antenna-sram
     step antenna-def make "${make_args[@]}" check-antenna-def
-    wait_strict() {
-        local status=0
-        wait "$strict_pid" || status=$?
-        cat "$strict_log"
-        return $status
-    }
+    step antenna-strict wait_strict
+fi
+
+# Register port reset ECO: the race bench on its source, the order of the
+# reset's assertion at the crossing on the sign-off run's parasitics, no SRAM
+# input net whose driver joins it only above Metal4, and the stricter deck
+if [[ -n ${RESET_CHECKS:-} ]]; then
+    step csr-reset make "${make_args[@]}" check-csr-reset
+    step reset-order make "${make_args[@]}" RESET_ORDER_ODB="$build/final.odb" \
+        RESET_ORDER_SPEF_slow="$out/parasitics/slow_1p08V_125C.spef" \
+        RESET_ORDER_SPEF_fast="$out/parasitics/fast_1p32V_m40C.spef" check-reset-order
+    step antenna-sram make "${make_args[@]}" ANTENNA_FOLLOW="$ECO_FOLLOW" check-antenna-sram
     step antenna-strict wait_strict
 fi
 
