@@ -17,9 +17,9 @@
 +//
 +// The clk_smp reset reaches the unreset flops only through run_q, which the
 +// reset pin clears directly. The register file's reset comes out of the
-+// reset synchronizer, which the same pin clears, so run_q always falls first:
-+// an access acknowledged at an edge read a register file that the reset had
-+// not yet reached.
++// reset synchronizer, which the same pin clears, so the acknowledge sees the
++// reset before the read data can. The layout must keep that order
++// (make check-reset-order).
  module wrs_csr_sync (
      input  logic        reg_clk,
      input  logic        rst_reg_n,
@@ -57,7 +57,7 @@
      assign acc_write = hold_write_q;
      assign acc_addr = hold_addr_q;
      assign acc_wdata = hold_wdata_q;
-@@ -99,12 +116,13 @@
+@@ -99,7 +116,7 @@
      // The acknowledge rises only for a performed access and follows the
      // request down even in reset, so it needs no reset of its own.
      always_ff @(posedge clk_smp) begin
@@ -65,12 +65,4 @@
 +        ack_q <= req_sync && (ack_q || run_q);
      end
  
--    // Read data, held until the next access
-+    // Read data, taken at every edge until the acknowledge rises, so that
-+    // the word acknowledged is always the one read at that edge
-     always_ff @(posedge clk_smp) begin
--        if (acc_valid)
-+        if (req_sync && !ack_q)
-             rdata_smp_q <= acc_rdata;
-     end
- 
+     // Read data, held until the next access
