@@ -37,8 +37,8 @@ proc escape {name} {
 }
 
 # Reset tree from the synchronizer's output through buffers and the test
-# mux's data input. Besides asynchronous clears it may only feed the scan
-# path (a delay cell into SCD pins) and the crossing.
+# mux's data input. Besides asynchronous clears and antenna diodes it may only
+# feed the scan path (a delay cell into SCD pins) and the crossing.
 set tree {}
 set queue [list [pin_net u_rst_smp_sync.sync_q_reg Q]]
 set functional {}
@@ -51,7 +51,7 @@ while {[llength $queue]} {
         if {[$iterm isOutputSignal]} continue
         set pin [[$iterm getMTerm] getName]
         set master [master_of $iterm]
-        if {$pin eq "RESET_B"} continue
+        if {$pin eq "RESET_B" || [string match sg13g2_antennanp* $master]} continue
         if {[string match sg13g2_buf_* $master] || ([string match sg13g2_mux2_* $master] && $pin eq "A0")} {
             foreach out [[$iterm getInst] getITerms] {
                 if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {

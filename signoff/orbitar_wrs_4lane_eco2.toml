@@ -24,6 +24,40 @@ except = [
 ]
 reason = "the ECO adds one flop on a clock leaf, as listed"
 
+# The reset pin also clears the crossing's run flag, whose D is the
+# synchronized reset. That is still low when the pin releases the flop, so
+# the release cannot upset it (the race bench asserts this at every release).
+[[crossing]]
+scheme = "other"
+from = ["rst_smp_n"]
+to = ["u_csr_sync.run_q_reg"]
+modes = ["func", "mbist"]
+reason = "outside reset pin clearing run_q, whose D (the synchronized reset) is low whenever the pin is released"
+
+# Goals of the ECO, bounded from its own counts before the sign-off run: the
+# edits add the flop and five buffers and the timing ECO three hold buffers,
+# nothing is removed, resized or moved, and the router rewired 133 nets
+# besides the 9 new ones (release 2.1's final DEF against release 2.2's)
+[[goal]]
+figure = "cells_added"
+max = 9
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 142
+
 # Hand-off views of release 2.2
 [[rebuilt]]
 committed = "handoff/4lane/orbitar_wrs.lef"

@@ -60,6 +60,13 @@ module csr_reset_tb;
   realtime ack_rise = 0.0;
 
   always @(posedge csr_ack) ack_rise = $realtime;
+
+  // The pin releases run_q while its D, the synchronized reset, is low
+  always @(posedge rst_smp_n) begin
+    #0.01;
+    if (dut.u_csr_sync.rst_smp_n !== 1'b0)
+      fail("the synchronized reset is high when the pin releases run_q");
+  end
   int before_reset = 0;
   int after_reset = 0;
 
