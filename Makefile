@@ -554,7 +554,7 @@ signoff-4lane-eco2: lanes4-eco2
 	SIGNOFF_ARGS=--release RESET_CHECKS=1 ECO_FOLLOW=$(ANTENNA_BUILD)/antenna/nets.txt \
 	MAPS_OUT=$(RESET_SIGNOFF_OUT)_ir HANDOFF_DIR=$(RESET_HANDOFF) \
 	bash scripts/signoff_all.sh $(RESET_BUILD) $(RESET_SIGNOFF_OUT) signoff/orbitar_wrs_4lane_eco2.toml \
-	    FLOW=$(LANES4_FLOW) ECO_BASE=$(ANTENNA_BUILD) SIGNOFF_OUT=$(RESET_SIGNOFF_OUT) \
+	    FLOW=$(LANES4_FLOW) ECO_BASE=$(ANTENNA_BUILD) ECO_EDITS=eco/csr_reset_edits.tcl SIGNOFF_OUT=$(RESET_SIGNOFF_OUT) \
 	    RTL_FILES="$$(python3 scripts/design_files.py $(RESET_SOURCE)/design.json)" \
 	    2>&1 | tee $(RESET_SIGNOFF_OUT).log
 
