@@ -59,6 +59,26 @@ orbitar_wrs_4lane_eco1,synth_cells,45342
 orbitar_wrs_4lane_eco1,timed_endpoints,37923
 orbitar_wrs_4lane_eco1,trigger_latency_spread_cycles,0
 orbitar_wrs_4lane_eco1,wire_length_um,3.04151e+06
+orbitar_wrs_4lane_eco2,bench_lanes,4
+orbitar_wrs_4lane_eco2,bench_samples_per_cycle,4
+orbitar_wrs_4lane_eco2,bench_trigger_latency_cycles,14
+orbitar_wrs_4lane_eco2,bench_virus_end_ns,70276.7
+orbitar_wrs_4lane_eco2,bench_virus_start_ns,52649.9
+orbitar_wrs_4lane_eco2,cell_area_um2,982106
+orbitar_wrs_4lane_eco2,core_area_um2,2.76137e+06
+orbitar_wrs_4lane_eco2,die_area_um2,3.21048e+06
+orbitar_wrs_4lane_eco2,excepted_endpoints,6568
+orbitar_wrs_4lane_eco2,exceptions,12
+orbitar_wrs_4lane_eco2,hold_slack_ns,0.049733
+orbitar_wrs_4lane_eco2,max_delays_ns,48.695
+orbitar_wrs_4lane_eco2,period_ns,8.695
+orbitar_wrs_4lane_eco2,power_mw,118.796
+orbitar_wrs_4lane_eco2,samples_per_lane_cycle,1
+orbitar_wrs_4lane_eco2,setup_slack_ns,0.358486
+orbitar_wrs_4lane_eco2,synth_cells,45447
+orbitar_wrs_4lane_eco2,timed_endpoints,37932
+orbitar_wrs_4lane_eco2,trigger_latency_spread_cycles,0
+orbitar_wrs_4lane_eco2,wire_length_um,3.04359e+06
 orbitar_wrs_eco1,bench_lanes,3
 orbitar_wrs_eco1,bench_samples_per_cycle,3
 orbitar_wrs_eco1,bench_trigger_latency_cycles,14
