@@ -10,7 +10,8 @@ had no part in it, given the interface document, the specification and the patch
 to 19 are its findings, for which the reviewer ran the patched bench and two probe
 benches of its own. Rows 20 to 24 are the findings of the review of the four-lane
 derivative's plan (specification, Four-lane derivative), rows 25 and 26 two faults
-found in its first full pass, and row 27 one found in release 2.0's GDS. Each row names the testbench run
+found in its first full pass, row 27 one found in release 2.0's GDS, and row 28 one found
+in release 2.1's register port. Each row names the testbench run
 or flow run that covers it. The runs are those of the top-level testbench
 (``+test=NAME``) and the run records in ``runs/``.
 
@@ -116,8 +117,10 @@ or flow run that covers it. The runs are those of the top-level testbench
      - medium
      - The acknowledge, the read data register and the synchronizers are kept out of
        reset. An access performed before the reset completes with its read data and counts
-       as done before the reset; an access not yet performed is performed after it.
-     - ``reset_smp``
+       as done before the reset; an access not yet performed is performed after it. The
+       reset reaches them only through ``run_q``, which the reset pin clears ahead of the
+       register file (row 28).
+     - ``reset_smp``, ``check-csr-reset``, ``check-reset-order``
    * - 14
      - An asynchronous ``rst_smp_n`` can change a macro's address within its hold window
        during a read, and the RTL memory model keeps its content, so tests pass while the
@@ -241,3 +244,16 @@ or flow run that covers it. The runs are those of the top-level testbench
        (``antenna/``). Worst of the 31 after it: 106.63.
      - ``check-antenna-sram``, ``check-antenna-def`` and ``check-antenna-strict`` (no
        marker) in release 2.1's sign-off, runs 20 and 21
+   * - 28
+     - A read performed at the edge that the assertion of ``rst_smp_n`` reaches can be
+       acknowledged with a word that no register held. The crossing took the synchronized
+       reset into the acknowledge's D input and the read data's load enable, and the reset
+       tree reached the acknowledge after the read data and the register file. On release
+       2.1's database the acknowledge saw it 3.8 ns after the read data's load enable at
+       the slow corner.
+     - medium
+     - Release 2.2, a functional ECO on release 2.1's database: the crossing takes the
+       reset through ``run_q``, which the reset pin clears through a buffer chain ahead of
+       the register file's reset.
+     - ``check-csr-reset`` (release 2.1's sources fail it), ``check-reset-order`` in
+       release 2.2's sign-off, runs 22 and 23

@@ -803,3 +803,182 @@ more than 1 ps. Inside the block, hold slack at the slow and typical corners fel
 +0.278 and +0.151 ns to +0.245 and +0.129 ns, on bank 14's rerouted ``A_ADDR[6]``, whose
 slower input slew raises the SRAM's hold time. Every other sign-off figure equals release
 2.0's to within 1 ps or 0.01% (run 21).
+
+Release 2.1's targets, from run 21's build of commit 2b9e614 signed off at 7366caa. Where
+the run column names run 16 or 19, the figure comes from release 2.0's placement or
+synthesis, which the ECO kept (runs 16 and 19 are commits 4ab3af9 and 9120154).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Release 2.1
+     - Run
+     - Status
+   * - Static IR drop per rail, 1.25 times virus power
+     - 2% (1.6% at 1.0 times)
+     - VDD 0.32%, VSS 0.31% (3.07, 2.96 mV at 1.0 times) at 118.8 mW
+     - 21
+     - met
+   * - Drop at any clock-tree cell, same load
+     - 1.5% (1.2%, 14.4 mV at 1.0 times)
+     - 3.07 mV VDD, 2.96 mV VSS
+     - 21
+     - met
+   * - Setup, slow corner with OCV, func and mbist
+     - slack >= 0 (+0.10 ns aimed for the chip's changes)
+     - +0.359 ns
+     - 21
+     - met
+   * - Setup, typical and fast corners
+     - slack >= 0
+     - +2.787, +3.119 ns
+     - 21
+     - met
+   * - Setup, shift
+     - slack >= 0
+     - +22.13 ns
+     - 21
+     - met
+   * - Hold, every mode, slow / typical / fast
+     - slack >= 0 (+0.02 ns aimed)
+     - +0.245 / +0.129 / +0.025 ns
+     - 21
+     - met
+   * - Placed setup, slow corner, before the clock tree
+     - within 5% of the period (-0.43 ns)
+     - -0.097 ns
+     - 16
+     - met
+   * - Clock pin slew, typical
+     - 150 ps
+     - 91.2 ps
+     - 21
+     - met
+   * - Skew within ``clk_smp``, SRAM clock pins included
+     - 0.6 ns
+     - 0.442 ns slow, 0.279 ns fast
+     - 21
+     - met
+   * - SRAM capture flop to its ``A_DOUT`` pin
+     - 50 um
+     - 25.1 um worst
+     - 21
+     - met
+   * - Port budgets, uncertainty, derates, drivers, loads
+     - the specification's
+     - ``sdc``, ``constrained``, ``exceptions`` pass
+     - 21
+     - met
+   * - Throughput
+     - four lanes, one sample per lane per cycle
+     - 4 lanes, 4.0 samples per cycle
+     - 21
+     - met
+   * - Trigger to first sample
+     - at most 18 cycles, the same every time
+     - 14 cycles at every trigger
+     - 21
+     - met
+   * - Cells
+     - ceiling 64,000 (96,000 allowed after synthesis)
+     - 45,342 after synthesis
+     - 19, 21
+     - met
+   * - Starting utilization
+     - 52%
+     - 51.87% at the floorplan
+     - 19
+     - met
+   * - Regions after scan, tree and repair
+     - about 60%
+     - lanes 44.5 to 50.7%, centre 49.5%, macro bands 31.6 to 39.9% placed
+     - 16, 19
+     - met
+   * - Lane order
+     - lanes 0 and 1 west of the rotator, 2 and 3 east
+     - 899, 1,369 / rotator 1,777 / 2,184, 2,551 um, medians on the routed database
+     - 21
+     - met
+   * - Outline and taps
+     - the locked die and twelve tap centres
+     - 3,583.68 x 895.86 um, taps as locked
+     - 21
+     - met
+   * - DRC, LVS, antennas
+     - clean
+     - 0 markers, clean, 0 nets; 0 markers under the kit's deck with drivers left out
+     - 21
+     - met
+   * - Scan shift, four-state reset, on the routed netlist
+     - no mismatch, no unknown output
+     - 8 chains, 0 mismatches; 325 samples, none unknown
+     - 21
+     - met
+   * - Timing models against the routed block
+     - 2% or 10 ps
+     - worst 1.36 ps
+     - 21
+     - met
+   * - Bench, gate simulation, coverage, mutants, equivalence
+     - pass
+     - pass; lines 99.5%, branches 98.0%, mutants 28 of 30 and 18 of 20
+     - 21
+     - met
+   * - Hand-off set against its build
+     - equal (Liberty within 1% or 0.5 ps)
+     - ``rebuilt`` passes for release 2.0's LEF and pin order and release 2.1's models and
+       maps
+     - 21
+     - met
+   * - The ECO's own goals
+     - no cell added, removed, resized or moved; at most the 31 listed nets rerouted
+     - 0 cells; 31 nets; base layers, netlist and placement as release 2.0's (``frozen``)
+     - 21
+     - met
+
+Release 2.2
+-----------
+
+Release 2.2 mends the register port's crossing, a functional ECO on release 2.1's final
+database. In releases 1.0 to 2.1 a register read that the assertion of ``rst_smp_n``
+catches at the edge performing it can be acknowledged with a word that no register held
+(the previous access's data, or a mix of reset values and the values before the reset).
+The crossing took the synchronized reset into the acknowledge's D input and the read data's
+load enable, and in release 2.1's layout the reset tree reaches the acknowledge 3.8 ns
+after it can change the read data (slow corner). A reset asserted while the host polls
+a register back to back falls in that window with a probability of about the window over
+the access's length, 3.8 ns in some 480 ns, or 1 in 130. In release 2.2 the crossing takes the reset through one flop that the
+pin clears ahead of the reset synchronizer (specification, Register port crossing), so a
+read is acknowledged with the data before the reset or performed after it. Nothing else
+changes at the ports or registers.
+
+The ECO added that flop, a chain of five buffers from the ``rst_smp_n`` input buffer to it
+and three hold buffers, and the router rewired 133 nets near them. No cell was removed,
+moved or resized, and the outline, pins and taps are release 2.1's. The chip team must
+replace:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Release 2.2
+   * - GDS
+     - replace
+   * - Liberty models, three corners
+     - replace with ``handoff/release_2.2/``. The recovery arc of ``rst_smp_n`` now
+       comes from the new flop at the end of the buffer chain: -1.36, -0.96 and -0.76 ns
+       at the slow, typical and fast corners, against -2.80, -1.81 and -1.28 ns. Any
+       other port arc moved by at most 25.1 ps (``load_addr[2]``, slow)
+   * - Virus IR maps
+     - replace with ``handoff/release_2.2/``
+   * - Netlists, SPEF and SDC
+     - replace with those of ``make lanes4-eco2-views``
+   * - LEF abstract and pin order
+     - keep release 2.0's (``handoff/4lane/``): release 2.2's equal them byte for byte
+
+The release of ``rst_smp_n`` needs no new care. The new flop's D input is the
+synchronized reset, which is still low when the pin releases the flop, so its recovery
+arc cannot upset it. It only marks the path that the chip's timing of the reset pin
+already covers.

@@ -287,13 +287,32 @@ The crossing is a four-phase request and acknowledge, each level through a two-f
 synchronizer. The ``reg_clk`` side copies the host's access into holding registers only
 when its own request and the synchronized acknowledge are both low, so the address and
 data stay stable until the handshake has returned to idle. The ``clk_smp`` side performs an
-access when it sees the request high while its acknowledge is low and it is out of reset,
-then raises the acknowledge. It lowers the acknowledge once it sees the request low.
+access at an edge where it sees the request high, its acknowledge low and its run flag
+(``run_q``) high, and raises the acknowledge at that edge. It lowers the acknowledge once it
+sees the request low.
 
 We keep the acknowledge flop, the read data register and all four synchronizer flops out
 of both resets. The acknowledge follows the synchronized request, so it still settles
-within a few cycles of power-up. This is what makes the reset outcomes in the interface
+within a few cycles of power-up. The read data register loads at the performing edge and
+holds until the next access. This is what makes the reset outcomes in the interface
 document hold.
+
+The ``clk_smp`` reset reaches these flops only through ``run_q``. The ``rst_smp_n`` pin
+clears ``run_q`` directly, and its D input is the synchronized reset, so it rises one edge
+after the reset ends and its release from the pin needs no synchronizer. The register file
+is cleared from the synchronizer's output, which the same pin clears, so the reset's
+assertion reaches the acknowledge's input before it can change the read data, through
+either the register file or the read data register's load enable. An access whose edge
+the reset reached first is not acknowledged and is performed when the reset ends. One
+acknowledged at an edge read the register file as it was before the reset. The order is a
+timing relation of the layout: at the slow and fast corners the latest arrival at the
+acknowledge's D input, plus its setup time, must come before the earliest arrival at any
+read data flop, less its hold time (``make check-reset-order``).
+
+A check of the access one edge later would not need that order, but it would undo an
+access that was performed just before the reset and serve it again afterwards. That breaks
+the rule of the interface document for an access already performed (a ``START`` whose
+``load_ready`` fall the host has seen would play after the reset).
 
 * ``rst_smp_n`` during an access that was already performed: the acknowledge stays high,
   the host completes the handshake, a read returns the data read before the reset, and

@@ -205,3 +205,21 @@ is the worst hold slack at the stage reached. Area is cells and macros.
      - 0 / 0 / 0 / 0
      - 0 / 0 / 0 / 0
      - 1,524,542 / 1,525,134 / 1,706,870 / 1,706,870
+   * - :doc:`22-release-2.2-reset-eco`
+     - 74f8dfb to 7831101, on a build of release 2.1 made from an empty folder
+     - release 2.2: the register port crossing takes the reset through ``run_q``, one flop, five buffers and three hold buffers added, final and GDS; race bench 14 of 14 (release 2.1: 12 failed); reset order +0.278 / +0.108 ns (release 2.1: -3.807 / -1.421); SIGNOFF PASS with ``--record``
+     - +0.358
+     - 0
+     - +0.050 (fast)
+     - 0
+     - 0
+     - 1,707,055
+   * - :doc:`23-release-2.2-run`
+     - ddaff0a, clean checkout, brought forward to 7831101
+     - releases 2.0, 2.1 and 2.2 to GDS, byte for byte as run 22; release 2.2 SIGNOFF PASS with ``--release`` (32 checks), own steps 20 of 20; CI 11 of 11
+     - +0.358
+     - 0
+     - +0.050 (fast)
+     - 0
+     - 0
+     - 1,707,055

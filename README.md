@@ -1,100 +1,125 @@
 # Orbitar-WRS
 
 Orbitar-WRS is a direct-digital waveform resampler for one channel of a two-channel
-arbitrary waveform generator, built in IHP SG13G2. The chip receives release 2.1, the
+arbitrary waveform generator, built in IHP SG13G2. The chip receives release 2.2, the
 four-lane block, which is `orbitar_wrs` with `LANES` = 4 hardened flat in a 4:1 strip of
 3.58 x 0.90 mm (die 3,583.68 x 895.86 um). It plays 16-bit samples out of sixteen 512x16
 SRAM banks at a programmable fractional step, interpolates each output sample with a cubic
 Lagrange Farrow filter, and hands four samples per 115 MHz cycle (460 MS/s) to the DAC
 serializer over a 64-bit sample bus. It has release 1.1's function, with the `FORMAT`
 register that switches the bus to offset binary. Its sources are release 1.0's `rtl/` with
-`eco/format.patch` and `lanes4/lanes.patch`, and its stage scripts are `flow/` with
-`lanes4/flow.patch`. It needs a slot of its own at the chip (Orbitar-WRS integration
-notes, Four-lane derivative).
+`eco/format.patch`, `lanes4/lanes.patch` and `eco/csr_reset.patch`, and its stage scripts
+are `flow/` with `lanes4/flow.patch`. It needs a slot of its own at the chip (Orbitar-WRS
+integration notes, Four-lane derivative).
 
-Release 2.1 is release 2.0 with 31 SRAM input nets rerouted on Metal2 and Metal3, a
-metal-only ECO on release 2.0's final database (`antenna/`). In release 2.0 those nets
-reached their driver only on Metal5, and one of them stood at an antenna ratio of 210.73
-against 200 under the kit's deck with drivers left out. Every cell, pin and base layer is
-release 2.0's. Its hand-off set is `handoff/4lane/` with the timing models and IR maps of
-`handoff/release_2.1/` (Orbitar-WRS integration notes, Release 2.1).
+Release 2.2 mends a reset race of the register port, by a functional ECO on release 2.1's
+final database (`eco/csr_reset.patch`, `eco/csr_reset_edits.tcl`). In releases 1.0, 1.1,
+2.0 and 2.1 a register read that the assertion of `rst_smp_n` catches at the edge
+performing it can be acknowledged with a word that no register held, because the reset
+tree reached the acknowledge after the read data. Release 2.2's crossing takes the reset
+through one flop that the reset pin clears ahead of the register file. Release 2.1, in
+turn, is release 2.0 with 31 SRAM input nets rerouted on Metal2 and Metal3 (`antenna/`),
+since one of them stood at an antenna ratio of 210.73 against 200 under the kit's deck
+with drivers left out. Release 2.2's hand-off set is `handoff/4lane/` for the LEF abstract
+and pin order, with the timing models and IR maps of `handoff/release_2.2/` (Orbitar-WRS
+integration notes, Release 2.2).
 
 ![Layout of the four-lane block](doc/layout_4lane.png)
 
 The routed block of run 18 (release 2.0), drawn from its GDS by `scripts/layout_image.py`,
 with the sixteen SRAM banks in four groups along the long edges and the logic band between
-them. Release 2.1 differs from it only in the wiring of the 31 nets.
+them. Releases 2.1 and 2.2 differ from it in the wiring of a few hundred nets and in nine
+cells.
 
-**Status: releases 1.0, 1.1, 2.0 and 2.1 signed off.** Release 2.1 is commit 7366caa. Run
-21 (`runs/21-release-2.1-run.rst`), `make signoff THREADS=8` in a clean checkout of 2b9e614
-brought forward to 5898afb before the ECO stage ran, built all four configurations to GDS
-and signed releases 1.0, 1.1 and 2.0 off again with every recorded figure unchanged.
-Release 2.1's sign-off in that invocation was killed by the kernel for memory. On the same
-build, with the floorplan check's input copied (dcee677) and its first record (7366caa),
-`make signoff-4lane-eco1` signed release 2.1 off with `--release`, its stricter antenna
-deck without a marker. A second `make signoff` in that clone (063637c), which ran no flow
-stage again, ended in SIGNOFF PASS for all four configurations with every own check
-passing. `signoff/pending` lists nothing.
+**Status: release 2.2 signed off.** Run 23 (`runs/23-release-2.2-run.rst`) is `make
+signoff THREADS=8` in a clean checkout of ddaff0a with an empty build folder, brought
+forward to 7831101 (release 2.2's first record) while its sign-off step ran. In 107 minutes
+it built releases 2.0, 2.1 and 2.2 to GDS, each byte for byte as the development build of
+run 22, and signed release 2.2 off with `--release`: SIGNOFF PASS with 32 checks, and all
+20 of the project's own steps passing. Releases 1.0 to 2.1 were last signed off at
+32dc07f (run 21). `signoff/pending` lists nothing.
 
 ## Targets and results
 
-The figures are release 2.1's, from run 21's build of commit 2b9e614 signed off at
-7366caa. Where the run column names run 16 or 19, the figure comes from release 2.0's
-placement or synthesis, which the ECO kept (runs 16 and 19 are commits 4ab3af9 and
-9120154).
+The figures are release 2.2's, from the sign-off of its development build (run 22) and
+from run 23's clean `make signoff`, which built it again byte for byte. Where the run
+column names run 16 or 19, the figure comes from release 2.0's placement or synthesis,
+which both ECOs kept (runs 16 and 19 are commits 4ab3af9 and 9120154).
 
-| Target | Limit | Release 2.1 | Run | Status |
+| Target | Limit | Release 2.2 | Run | Status |
 |---|---|---|---|---|
-| Static IR drop per rail, 1.25 times virus power | 2% (1.6% at 1.0 times) | VDD 0.32%, VSS 0.31% (3.07, 2.96 mV at 1.0 times) at 118.8 mW | 21 | met |
-| Drop at any clock-tree cell, same load | 1.5% (1.2%, 14.4 mV at 1.0 times) | 3.07 mV VDD, 2.96 mV VSS | 21 | met |
-| Setup, slow corner with OCV, func and mbist | slack >= 0 (+0.10 ns aimed for the chip's changes) | +0.359 ns | 21 | met |
-| Setup, typical and fast corners | slack >= 0 | +2.787, +3.119 ns | 21 | met |
-| Setup, shift | slack >= 0 | +22.13 ns | 21 | met |
-| Hold, every mode, slow / typical / fast | slack >= 0 (+0.02 ns aimed) | +0.245 / +0.129 / +0.025 ns | 21 | met |
+| Static IR drop per rail, 1.25 times virus power | 2% (1.6% at 1.0 times) | VDD 0.32%, VSS 0.31% (3.07, 2.96 mV at 1.0 times) at 118.8 mW | 22, 23 | met |
+| Drop at any clock-tree cell, same load | 1.5% (1.2%, 14.4 mV at 1.0 times) | 3.07 mV VDD, 2.96 mV VSS | 22, 23 | met |
+| Setup, slow corner with OCV, func and mbist | slack >= 0 (+0.10 ns aimed for the chip's changes) | +0.358 ns | 22, 23 | met |
+| Setup, typical and fast corners | slack >= 0 | +2.788, +3.120 ns | 22, 23 | met |
+| Setup, shift | slack >= 0 | +22.13 ns | 22, 23 | met |
+| Hold, every mode, slow / typical / fast | slack >= 0 (+0.02 ns aimed) | +0.245 / +0.129 / +0.050 ns | 22, 23 | met |
 | Placed setup, slow corner, before the clock tree | within 5% of the period (-0.43 ns) | -0.097 ns | 16 | met |
-| Clock pin slew, typical | 150 ps | 91.2 ps | 21 | met |
-| Skew within `clk_smp`, SRAM clock pins included | 0.6 ns | 0.442 ns slow, 0.279 ns fast | 21 | met |
-| SRAM capture flop to its `A_DOUT` pin | 50 um | 25.1 um worst | 21 | met |
-| Port budgets, uncertainty, derates, drivers, loads | the specification's | `sdc`, `constrained`, `exceptions` pass | 21 | met |
-| Throughput | four lanes, one sample per lane per cycle | 4 lanes, 4.0 samples per cycle | 21 | met |
-| Trigger to first sample | at most 18 cycles, the same every time | 14 cycles at every trigger | 21 | met |
-| Cells | ceiling 64,000 (96,000 allowed after synthesis) | 45,342 after synthesis | 19, 21 | met |
-| Starting utilization | 52% | 51.87% at the floorplan | 19 | met |
+| Clock pin slew, typical | 150 ps | 91.2 ps | 22, 23 | met |
+| Skew within `clk_smp`, SRAM clock pins included | 0.6 ns | 0.445 ns slow, 0.280 ns fast | 23 | met |
+| SRAM capture flop to its `A_DOUT` pin | 50 um | 25.1 um worst | 23 | met |
+| Port budgets, uncertainty, derates, drivers, loads | the specification's | `sdc`, `constrained`, `exceptions` pass | 22, 23 | met |
+| Throughput | four lanes, one sample per lane per cycle | 4 lanes, 4.0 samples per cycle | 22, 23 | met |
+| Trigger to first sample | at most 18 cycles, the same every time | 14 cycles at every trigger | 22, 23 | met |
+| Register read racing `rst_smp_n` | the data before the reset, or none until it ends | 14 races, none failed | 22, 23 | met |
+| Reset order at the register port crossing | the acknowledge first, by its setup and the read data's hold | +0.278 ns slow, +0.108 ns fast (release 2.1: -3.807, -1.421 ns) | 23 | met |
+| Cells | ceiling 64,000 (96,000 allowed after synthesis) | 45,447 after synthesis | 22, 23 | met |
+| Starting utilization | 52% | 51.89%, release 2.2's synthesis in release 2.0's core | 23 | met |
 | Regions after scan, tree and repair | about 60% | lanes 44.5 to 50.7%, centre 49.5%, macro bands 31.6 to 39.9% placed | 16, 19 | met |
-| Lane order | lanes 0 and 1 west of the rotator, 2 and 3 east | 899, 1,369 / rotator 1,777 / 2,184, 2,551 um, medians on the routed database | 21 | met |
-| Outline and taps | the locked die and twelve tap centres | 3,583.68 x 895.86 um, taps as locked | 21 | met |
-| DRC, LVS, antennas | clean | 0 markers, clean, 0 nets; 0 markers under the kit's deck with drivers left out | 21 | met |
-| Scan shift, four-state reset, on the routed netlist | no mismatch, no unknown output | 8 chains, 0 mismatches; 325 samples, none unknown | 21 | met |
-| Timing models against the routed block | 2% or 10 ps | worst 1.36 ps | 21 | met |
-| Bench, gate simulation, coverage, mutants, equivalence | pass | pass; lines 99.5%, branches 98.0%, mutants 28 of 30 and 18 of 20 | 21 | met |
-| Hand-off set against its build | equal (Liberty within 1% or 0.5 ps) | `rebuilt` passes for release 2.0's LEF and pin order and release 2.1's models and maps | 21 | met |
-| The ECO's own goals | no cell added, removed, resized or moved; at most the 31 listed nets rerouted | 0 cells; 31 nets; base layers, netlist and placement as release 2.0's (`frozen`) | 21 | met |
+| Lane order | lanes 0 and 1 west of the rotator, 2 and 3 east | 899, 1,369 / rotator 1,777 / 2,184, 2,551 um, medians on the routed database | 23 | met |
+| Outline and taps | the locked die and twelve tap centres | 3,583.68 x 895.86 um, taps as locked | 22, 23 | met |
+| DRC, LVS, antennas | clean | 0 markers, clean, 0 nets; 0 markers under the kit's deck with drivers left out | 22, 23 | met |
+| Scan shift, four-state reset, on the routed netlist | no mismatch, no unknown output | 8 chains, 0 mismatches; 325 samples, none unknown | 23 | met |
+| Timing models against the routed block | 2% or 10 ps | worst 1.37 ps | 23 | met |
+| Bench, gate simulation, coverage, mutants, equivalence | pass | pass; lines 99.5%, branches 98.0%, mutants 28 of 30 and 18 of 20 | 22, 23 | met |
+| Hand-off set against its build | equal (Liberty within 1% or 0.5 ps) | `rebuilt` passes for release 2.0's LEF and pin order and release 2.2's models and maps | 22, 23 | met |
+| The ECO's own goals | at most 9 cells added, none removed, resized or moved, at most 142 nets rerouted | 9 cells added; 138 nets; outline, pins, placement and clock tree as release 2.1's but the new flop (`frozen`) | 22, 23 | met |
 
-Release 2.0 (commit c0c7993, run 19) had the same figures, to within 1 ps, but for hold at the slow and
-typical corners (+0.278 and +0.151 ns) and the stricter antenna deck, which marked bank
-14's `A_ADDR[7]` at 210.73 against 200. Its table stands in the Orbitar-WRS
-integration notes, Four-lane derivative.
+Release 2.1 (commit 7366caa, run 21) had the same figures, to within 1 ps, but for fast
+hold (+0.025 ns) and the reset race. Its table stands in the Orbitar-WRS integration
+notes, Release 2.1.
 
-## Releases 1.0 and 1.1
+## Earlier releases
 
 Releases 1.0 (commit 1f0cf40) and 1.1 (commit cd79417) are the three-lane block, 345 MS/s on
 a 48-bit sample bus, in a slot of their own with a die of 3.42 x 0.85 mm. Release 1.1 adds
-the `FORMAT` register by a functional ECO on release 1.0's database. Release 1.0 was signed
-off in runs 10, 12, 14, 15, 17 and 19, and release 1.1 in runs 14, 15, 17 and 19, and `make
-signoff` still builds both and signs them off. Their hand-off sets are in `handoff/` and
-`handoff/release_1.1/`. Their targets table and the ECO's goals are in the Orbitar-WRS
-integration notes, Targets of releases 1.0 and 1.1.
+the `FORMAT` register by a functional ECO on release 1.0's database. Releases 2.0 (c0c7993)
+and 2.1 (7366caa) are the four-lane block before the reset ECO. All four carry the
+register port's reset race. `make signoff` at commit 32dc07f built the four to GDS and
+signed each off (run 21), and `make signoff-earlier` still does. Release 2.2 needs none of
+the three-lane flow, release 1.1's patch tool (`eco/patch_netlist.py`) or their sign-off
+configurations, so they stay in the tree outside `make signoff` and CI. Their hand-off
+sets are in `handoff/`, `handoff/release_1.1/` and `handoff/4lane/` with
+`handoff/release_2.1/`, and their targets tables in the Orbitar-WRS integration notes.
 
 ## Open items
 
 The kit's density rules were not run on any release, because the block carries no metal
 fill and the chip's fill covers it (Orbitar-WRS integration notes, Fill and density).
 
+Release 2.2, which keeps the items of releases 2.0 and 2.1 below but the first:
+
+- The reset ECO rests on a timing relation of the layout, which the sign-off command does
+  not judge (it leaves reset-domain crossings out). `make check-reset-order` holds it, by
+  0.278 ns at the slow corner and 0.108 ns at the fast corner (run 22). The race bench
+  models a late reset tree at the crossing by forcing the crossing's copy of the
+  synchronized reset, and leaves the pin's own path to `run_q` to that check.
+- The race bench was written with the mend, not from the specification by another hand as
+  the top-level testbench was.
+- A weakness of the `reg_clk` side, found by reading the crossing and not mended: the
+  holding registers load whenever the handshake is idle, and `rst_reg_n` clears the
+  request asynchronously. An access in flight at `rst_reg_n` can then be performed in the
+  `clk_smp` domain with the address and data that the host drives during its reset, and
+  a holding register can be caught changing at a `reg_clk` edge.
+- The ECO's timing ECO rewired one of release 2.1's 31 antenna nets (`net20853`). It
+  still joins its driver on Metal3 (`check-antenna-sram`).
+
 Releases 2.0 and 2.1 (release 2.1 keeps every item of release 2.0 but the antenna
 marker):
 
 - Hold slack at the fast corner is +0.025 ns, 5 ps above the +0.02 ns aimed for, on the
-  shift path from `g_bank[8].u_bank.capture_q[9]_reg` to `din_q[9]_reg`.
+  shift path from `g_bank[8].u_bank.capture_q[9]_reg` to `din_q[9]_reg`. Release 2.2's
+  timing ECO put three hold buffers on it (+0.050 ns).
 - Mutant 7 (`u_gather.g_lane[2].index_b[3]` stuck at 0) survives and is listed as
   equivalent. `make formal-gather` proves the bit stays 0 for every `STEP` the register's
   write check allows (lane 2's tap offset at most 4), but not in the cycles after reset
@@ -113,13 +138,11 @@ marker):
   typical corners (+0.245 and +0.129 ns), since its slower input slew raises the SRAM's
   hold time. The reroute stage holds every other wire as special boxes, a copy of the
   router's view that is exact only for wires, vias and patches (run 20).
-- No single `make signoff` from an empty build folder has passed all four configurations.
-  In run 21 the second invocation passed all four on the first one's flows.
 - The RTL-to-netlist comparison leaves some compare points (cube-product bits) to 20,000
-  random cycles, and their count varies from run to run. Releases 2.0 and 2.1 left 685 of
-  18,393 in runs 19 and 21, release 1.1 519 of 16,121, and release 1.0 514 of 16,118 in
-  runs 19 and 21 and 645 in a clean `make signoff` of d9df739 on another machine, which is
-  not recorded under `runs/`.
+  random cycles, and their count varies from run to run. Release 2.2 left 694 of 18,396 in its first sign-off run (run 22),
+  releases 2.0 and 2.1 685 of 18,393 in runs 19 and 21, release 1.1 519 of 16,121, and
+  release 1.0 514 of 16,118 in runs 19 and 21 and 645 in a clean `make signoff` of d9df739
+  on another machine, which is not recorded under `runs/`.
 - `formal/gather_offset.sv` repeats the top's wiring of the CSR, phase, lane-address and
   gather units (14 lines and a few shorter runs), since it holds only those units.
 - The per-layer IR breakdown shows the Metal1 rails over their 1.0 mV share of the grid
@@ -158,18 +181,18 @@ that needs them, and `build/` holds every result.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, run by `.ci/run`. The releases and the four-lane block run side by side, each with its own log in `build/`. The steps are the model tests and case files, `signoff --only lock,design,bench,coverage,mutants` on each of the three sources, the gather proof and its failing run, the antenna ECO's DEF check on its small bad inputs, the flows of releases 1.0 and 2.0 through placement with their checks, and `signoff --early` on each placed database. 17 steps in 11 minutes 22 seconds at `THREADS=4` from a clean clone of dcee677 (run 21) |
-| `make signoff` | Releases 1.0 and 1.1 (`make signoff-releases`), release 2.0 (`make signoff-4lane`) and release 2.1 (`make signoff-4lane-eco1`) to GDS, their views, `signoff run` in every mode and corner (releases 2.0 and 2.1 with `--release`) and the project's own checks, with logs in `build/signoff/`. The four-lane parts first run the `ir` check alone for the IR maps that their hand-off sets are held to, and release 2.1's sign-off starts when release 2.0's has ended. About three and a half hours at `THREADS=8` |
-| `make lanes4-eco1`, `make signoff-4lane-eco1` | Release 2.1: the list of SRAM input nets that join their driver only above Metal4, their reroute on Metal2 and Metal3 with every other wire held, and the final and GDS stages, in `build/orbitar_wrs_4lane_eco1`; and its sign-off, with three own checks more (`check-antenna-sram`, `check-antenna-def`, `check-antenna-strict`) |
-| `make lanes4-eco1-views`, `make lanes4-eco1-handoff`, `make lanes4-eco1-handoff-maps` | Release 2.1's views, and its timing models and IR maps in `handoff/release_2.1/` |
+| `make ci` | The test command, run by `.ci/run`. Two jobs run side by side, each with its own log in `build/`: on release 2.2's copy of the sources the model tests and case files, `signoff --only lock,design,bench,coverage,mutants` and the race bench (`check-csr-reset`, with `check-csr-reset-bad` on release 2.1's copy); and the gather proof and its failing run, the antenna ECO's DEF check on its small bad inputs, the four-lane flow through placement with its checks, and `signoff --early` on the placed database. 11 steps in 6 minutes 9 seconds at `THREADS=4` from a clean clone of 7831101 (run 23) |
+| `make signoff` | Release 2.2 to GDS (release 2.0's flow, the antenna ECO of release 2.1 and the reset ECO), its views, the IR maps that its hand-off set is held to, `signoff run --release` in every mode and corner and the project's own checks, with logs in `build/signoff/`. 107 minutes at `THREADS=8` (run 23) |
+| `make lanes4-eco2`, `make signoff-4lane-eco2` | Release 2.2 in `build/orbitar_wrs_4lane_eco2`: its sources (`make lanes4-eco2-source`), their synthesis, the edits of release 2.1's final database, and the timing ECO, final and GDS stages; and its sign-off |
+| `make lanes4-eco2-views`, `make lanes4-eco2-handoff`, `make lanes4-eco2-handoff-maps` | Release 2.2's views, and its timing models and IR maps in `handoff/release_2.2/` |
+| `make check-csr-reset`, `make check-csr-reset-bad` | The register read racing `rst_smp_n` with the reset tree late at the crossing (`tests/csr_reset/`), on release 2.2's sources, and on a copy of release 2.1's, which must fail |
+| `make check-reset-order` | The order of the reset's assertion at the crossing on a final database, at the slow and fast corners |
+| `make lanes4-eco1`, `make signoff-4lane-eco1` | Release 2.1 in `build/orbitar_wrs_4lane_eco1`: the SRAM input nets that join their driver only above Metal4, rerouted on Metal2 and Metal3 with every other wire held; and its sign-off |
 | `make lanes4-source`, `make lanes4-place`, `make lanes4` | Release 2.0's sources and stage scripts in `build/orbitar_wrs_4lane`, and its flow through placement with its checks, or to GDS |
-| `make lanes4-views`, `make lanes4-handoff`, `make lanes4-handoff-maps`, `make lanes4-pictures` | Release 2.0's views, its hand-off set in `handoff/4lane/`, and `doc/placement_4lane.png` and `doc/layout_4lane.png` |
+| `make lanes4-views`, `make lanes4-handoff`, `make lanes4-pictures` | Release 2.0's views, its hand-off set in `handoff/4lane/`, and `doc/placement_4lane.png` and `doc/layout_4lane.png` |
 | `make formal-gather`, `make formal-gather-bad` | The k-induction proof that lane 2's tap offset keeps `index_b[3]` at 0, and the same proof with `STEP_MAX` widened, which must fail |
-| `make flow`, `make eco` | Release 1.0's synthesis through detailed placement with timing per mode and the floorplan check, and the timing ECO stage on its routed database |
-| `make eco1` | Release 1.1: the patched sources (`make eco1-source`), their synthesis, the ECO patch of release 1.0's final database, and the timing ECO, final and GDS stages on it, in `build/orbitar_wrs_eco1` |
-| `make eco1-views`, `make eco1-handoff`, `make eco1-handoff-maps`, `make compare-release-models` | Release 1.1's views, its hand-off set in `handoff/release_1.1/`, and the port arcs of its timing models against release 1.0's |
-| `make views`, `make handoff`, `make handoff-maps` | LEF abstract with antenna values, Liberty for three corners, SPEF per corner, netlists, GDS, SDC of each mode and the pin order of the final block, and release 1.0's hand-off set with its virus IR maps in `handoff/` |
-| `make check-antenna-strict` | The kit's antenna rules with drivers left out, on the final GDS (about 15 minutes); part of release 2.1's sign-off, a probe for the others |
+| `make signoff-earlier` | Releases 1.0 to 2.1 to GDS and their sign-off, as `make signoff` ran them up to release 2.1 (the three-lane flow is `make flow`, `make eco1` and their views) |
+| `make check-antenna-strict` | The kit's antenna rules with drivers left out, on the final GDS (about 15 minutes); part of the sign-off of releases 2.1 and 2.2 |
 | `python3 model/gen_cases.py` | Regenerates the testbench's command scripts and expected words |
 
 ## Documents
@@ -184,15 +207,15 @@ that needs them, and `build/` holds every result.
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog, one module per file |
+| `rtl/` | SystemVerilog, one module per file (release 1.0) |
 | `tb/` | Top-level testbench, and in `tb/cells/` a simulation model of the clock gate cell |
 | `model/` | Bit-exact reference model, case generator and its tests |
-| `tests/` | Generated command scripts and expected words (`tests/cases/`), the scan and reset checks, a bad input for the floorplan check's lane-order rule, small DEFs for the antenna ECO's DEF check |
+| `tests/` | Generated command scripts and expected words (`tests/cases/`), the scan and reset checks, the register port's race bench, a bad input for the floorplan check's lane-order rule, small DEFs for the antenna ECO's DEF check |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, settings by stage, SDC by mode |
-| `scripts/` | Content stamps for make, floorplan and constraint checks, CI steps |
-| `eco/` | Release 1.1: the RTL and bench patch, the script that applies it to a copy of the sources, and the ECO stage |
+| `scripts/` | Content stamps for make, floorplan, constraint and reset order checks, CI steps |
+| `eco/` | The source patches of releases 1.1 and 2.2, the script that applies them to a copy of the sources, release 1.1's patch tool, release 2.2's edits script and the stage that applies either's edits |
 | `lanes4/` | Release 2.0: the patch that sets `LANES` to 4 in its copy of the sources, and the patch of its copy of the stage scripts |
 | `antenna/` | Release 2.1: the list of SRAM input nets by their join layer, the reroute session, the wire copy into the released database, the DEF check and a GDS trace of a gate's net |
-| `formal/` | Property check of release 2.0's gather against the `STEP` bound, with the patch that widens the bound for the failing run |
-| `signoff/` | Sign-off configurations of the four releases, their common settings, the locked limits and the pending list |
-| `handoff/` | Hand-off set of release 1.0 (LEF abstract, Liberty models, pin order, virus IR maps), with that of release 1.1 in `handoff/release_1.1/`, that of release 2.0 in `handoff/4lane/`, and release 2.1's own models and maps in `handoff/release_2.1/` |
+| `formal/` | Property check of the four-lane gather against the `STEP` bound, with the patch that widens the bound for the failing run |
+| `signoff/` | Sign-off configurations of the five releases, their common settings, the locked limits and the pending list |
+| `handoff/` | Hand-off set of release 1.0, with that of release 1.1 in `handoff/release_1.1/`, that of release 2.0 in `handoff/4lane/`, and the models and maps of releases 2.1 and 2.2 in `handoff/release_2.1/` and `handoff/release_2.2/` |
