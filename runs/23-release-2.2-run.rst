@@ -70,4 +70,5 @@ Not run
 -------
 
 Releases 1.0 to 2.1 were not signed off again in this run. Their last sign-off is run 21,
-at 32dc07f, and ``make signoff-earlier`` repeats it.
+at 32dc07f. ``make signoff-earlier`` is the target that ran it there, renamed, and was not
+run at this commit.

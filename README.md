@@ -31,7 +31,7 @@ with the sixteen SRAM banks in four groups along the long edges and the logic ba
 them. Releases 2.1 and 2.2 differ from it in the wiring of a few hundred nets and in nine
 cells.
 
-**Status: release 2.2 signed off.** Run 23 (`runs/23-release-2.2-run.rst`) is `make
+**Status: release 2.2 signed off.** Release 2.2 is commit 7831101. Run 23 (`runs/23-release-2.2-run.rst`) is `make
 signoff THREADS=8` in a clean checkout of ddaff0a with an empty build folder, brought
 forward to 7831101 (release 2.2's first record) while its sign-off step ran. In 107 minutes
 it built releases 2.0, 2.1 and 2.2 to GDS, each byte for byte as the development build of
@@ -86,7 +86,8 @@ a 48-bit sample bus, in a slot of their own with a die of 3.42 x 0.85 mm. Releas
 the `FORMAT` register by a functional ECO on release 1.0's database. Releases 2.0 (c0c7993)
 and 2.1 (7366caa) are the four-lane block before the reset ECO. All four carry the
 register port's reset race. `make signoff` at commit 32dc07f built the four to GDS and
-signed each off (run 21), and `make signoff-earlier` still does. Release 2.2 needs none of
+signed each off (run 21). That target is now `make signoff-earlier`, which was not run
+after the change. Release 2.2 needs none of
 the three-lane flow, release 1.1's patch tool (`eco/patch_netlist.py`) or their sign-off
 configurations, so they stay in the tree outside `make signoff` and CI. Their hand-off
 sets are in `handoff/`, `handoff/release_1.1/` and `handoff/4lane/` with
@@ -191,7 +192,7 @@ that needs them, and `build/` holds every result.
 | `make lanes4-source`, `make lanes4-place`, `make lanes4` | Release 2.0's sources and stage scripts in `build/orbitar_wrs_4lane`, and its flow through placement with its checks, or to GDS |
 | `make lanes4-views`, `make lanes4-handoff`, `make lanes4-pictures` | Release 2.0's views, its hand-off set in `handoff/4lane/`, and `doc/placement_4lane.png` and `doc/layout_4lane.png` |
 | `make formal-gather`, `make formal-gather-bad` | The k-induction proof that lane 2's tap offset keeps `index_b[3]` at 0, and the same proof with `STEP_MAX` widened, which must fail |
-| `make signoff-earlier` | Releases 1.0 to 2.1 to GDS and their sign-off, as `make signoff` ran them up to release 2.1 (the three-lane flow is `make flow`, `make eco1` and their views) |
+| `make signoff-earlier` | Releases 1.0 to 2.1 to GDS and their sign-off, as `make signoff` ran them at 32dc07f (not run since); the three-lane flow is `make flow`, `make eco1` and their views |
 | `make check-antenna-strict` | The kit's antenna rules with drivers left out, on the final GDS (about 15 minutes); part of the sign-off of releases 2.1 and 2.2 |
 | `python3 model/gen_cases.py` | Regenerates the testbench's command scripts and expected words |
 
