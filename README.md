@@ -28,12 +28,13 @@ integration notes, Release 2.2).
 
 The routed block of run 18 (release 2.0), drawn from its GDS by `scripts/layout_image.py`,
 with the sixteen SRAM banks in four groups along the long edges and the logic band between
-them. Releases 2.1 and 2.2 differ from it in the wiring of a few hundred nets and in nine
+them. Releases 2.1 and 2.2 differ from it in the wiring of about 170 nets and in nine
 cells.
 
-**Status: release 2.2 signed off.** Release 2.2 is commit 7831101. Run 23 (`runs/23-release-2.2-run.rst`) is `make
-signoff THREADS=8` in a clean checkout of ddaff0a with an empty build folder, brought
-forward to 7831101 (release 2.2's first record) while its sign-off step ran. In 107 minutes
+**Status: release 2.2 signed off.** Release 2.2 is commit 7831101. Run 23
+(`runs/23-release-2.2-run.rst`) is `make signoff THREADS=8` in a clean checkout of ddaff0a
+with an empty build folder, brought forward to 7831101 (release 2.2's first record) while
+its sign-off step ran. In 107 minutes
 it built releases 2.0, 2.1 and 2.2 to GDS, each byte for byte as the development build of
 run 22, and signed release 2.2 off with `--release`: SIGNOFF PASS with 32 checks, and all
 20 of the project's own steps passing. Releases 1.0 to 2.1 were last signed off at
