@@ -325,18 +325,19 @@ endif
 	    --chains $(SCAN_CHAINS) --out $(BUILD)/scan/shift
 
 # ---------------------------------------------------------------------------
-# Sign-off of release 2.2: the four-lane flow to GDS (release 2.0), its
-# antenna ECO (release 2.1) and the register port reset ECO, then every check
-# of the sign-off command and the project's own checks on release 2.2's
-# database, with logs under build/signoff.
+# Sign-off of release 2.3: the four-lane flow to GDS (release 2.0), its
+# antenna ECO (release 2.1), the register port reset ECO (release 2.2) and
+# the holding ECO, then every check of the sign-off command and the
+# project's own checks on release 2.3's database, with logs under
+# build/signoff. Release 2.2's sign-off is make signoff-4lane-eco2.
 
 .PHONY: signoff
 signoff: | $(VENV_READY)
 	@mkdir -p build/signoff
-	$(MAKE) lanes4-eco2 > build/signoff/flow.log 2>&1 || { tail -n 30 build/signoff/flow.log; exit 1; }
+	$(MAKE) lanes4-eco3 > build/signoff/flow.log 2>&1 || { tail -n 30 build/signoff/flow.log; exit 1; }
 	status=0; \
-	$(MAKE) signoff-4lane-eco2 > build/signoff/release_2.2.log 2>&1 || status=1; \
-	grep -h -e '^SIGNOFF ' -e '^signoff ' build/signoff/release_2.2.log; \
+	$(MAKE) signoff-4lane-eco3 > build/signoff/release_2.3.log 2>&1 || status=1; \
+	grep -h -e '^SIGNOFF ' -e '^signoff ' build/signoff/release_2.3.log; \
 	exit $$status
 
 # The sign-off of releases 1.0 to 2.1 as make signoff ran it up to release
@@ -570,11 +571,69 @@ lanes4-eco2-handoff-maps:
 # 2.1's sources fails
 .PHONY: check-csr-reset check-csr-reset-bad
 check-csr-reset: lanes4-eco2-source
-	bash tests/csr_reset/run.sh $(RESET_BUILD)/csr_reset $(RESET_SOURCE)/design.json
+	bash tests/csr_common/run.sh csr_reset $(RESET_BUILD)/csr_reset $(RESET_SOURCE)/design.json
 check-csr-reset-bad: | $(VENV_READY)
 	$(PYTHON) eco/make_source.py $(foreach patch,$(LANES4_PATCHES),--patch $(patch)) --out $(RESET_BUILD)/src_2.1
-	status=0; bash tests/csr_reset/run.sh $(RESET_BUILD)/csr_reset_bad $(RESET_BUILD)/src_2.1/design.json || status=$$?; \
+	status=0; bash tests/csr_common/run.sh csr_reset $(RESET_BUILD)/csr_reset_bad $(RESET_BUILD)/src_2.1/design.json || status=$$?; \
 	test $$status -eq 1 || { echo "check-csr-reset-bad: exit $$status, expected a failed race" >&2; exit 1; }
+
+# ---------------------------------------------------------------------------
+# Release 2.3, a functional ECO on release 2.2's final database: the register
+# port's holding registers load only at the edge where the request rises,
+# from a load enable without a reset path, and only once the clk_smp side's
+# copy of the request has fallen (eco/csr_hold.patch). eco/csr_hold_edits.tcl
+# writes the edits, and the timing ECO, final and GDS stages follow.
+
+HOLD_BUILD ?= build/orbitar_wrs_4lane_eco3
+HOLD_PATCHES = $(RESET_PATCHES) eco/csr_hold.patch
+HOLD_SOURCE = $(HOLD_BUILD)/src
+HOLD_SIGNOFF_OUT ?= build/signoff/orbitar_wrs_4lane_eco3
+HOLD_HANDOFF = handoff/release_2.3
+HOLD_MAKE = $(MAKE) BUILD=$(HOLD_BUILD) FLOW=$(LANES4_FLOW) ECO_BASE=$(RESET_BUILD) \
+    ECO_EDITS=eco/csr_hold_edits.tcl SIGNOFF_OUT=$(HOLD_SIGNOFF_OUT) \
+    RTL_FILES="$$(python3 scripts/design_files.py $(HOLD_SOURCE)/design.json)"
+
+$(HOLD_BUILD)/stamps/source.hash: eco/make_source.py $(HOLD_PATCHES) $(ECO_COPIED) FORCE | $(VENV_READY)
+	@mkdir -p $(HOLD_BUILD)/stamps
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+$(HOLD_SOURCE)/design.json: $(HOLD_BUILD)/stamps/source.hash
+	$(PYTHON) eco/make_source.py $(foreach patch,$(HOLD_PATCHES),--patch $(patch)) --out $(HOLD_SOURCE)
+
+.PHONY: lanes4-eco3-source lanes4-eco3 signoff-4lane-eco3 lanes4-eco3-views lanes4-eco3-handoff lanes4-eco3-handoff-maps
+lanes4-eco3-source: $(HOLD_SOURCE)/design.json
+lanes4-eco3: lanes4-eco3-source lanes4-eco2
+	$(HOLD_MAKE) $(HOLD_BUILD)/1_synth.v $(HOLD_BUILD)/final.odb $(HOLD_BUILD)/final.gds
+
+signoff-4lane-eco3: lanes4-eco3
+	@mkdir -p $(dir $(HOLD_SIGNOFF_OUT))
+	SIGNOFF_ARGS=--release RESET_CHECKS=1 HOLD_CHECKS=1 ECO_FOLLOW=$(ANTENNA_BUILD)/antenna/nets.txt \
+	MAPS_OUT=$(HOLD_SIGNOFF_OUT)_ir HANDOFF_DIR=$(HOLD_HANDOFF) \
+	bash scripts/signoff_all.sh $(HOLD_BUILD) $(HOLD_SIGNOFF_OUT) signoff/orbitar_wrs_4lane_eco3.toml \
+	    FLOW=$(LANES4_FLOW) ECO_BASE=$(RESET_BUILD) ECO_EDITS=eco/csr_hold_edits.tcl SIGNOFF_OUT=$(HOLD_SIGNOFF_OUT) \
+	    RTL_FILES="$$(python3 scripts/design_files.py $(HOLD_SOURCE)/design.json)" \
+	    2>&1 | tee $(HOLD_SIGNOFF_OUT).log
+
+lanes4-eco3-views: lanes4-eco3
+	$(HOLD_MAKE) views
+lanes4-eco3-handoff: lanes4-eco3
+	$(HOLD_MAKE) HANDOFF_DIR=$(HOLD_HANDOFF) handoff
+lanes4-eco3-handoff-maps:
+	$(HOLD_MAKE) HANDOFF_DIR=$(HOLD_HANDOFF) handoff-maps
+
+# The holding registers against a reg_clk reset while an access waits
+# through the clk_smp domain's release: release 2.3's sources pass, and a
+# copy of release 2.2's sources fails
+.PHONY: check-csr-hold check-csr-hold-bad
+check-csr-hold: lanes4-eco3-source
+	bash tests/csr_common/run.sh csr_hold $(HOLD_BUILD)/csr_hold $(HOLD_SOURCE)/design.json
+check-csr-hold-bad: lanes4-eco2-source
+	status=0; bash tests/csr_common/run.sh csr_hold $(HOLD_BUILD)/csr_hold_bad $(RESET_SOURCE)/design.json || status=$$?; \
+	test $$status -eq 1 || { echo "check-csr-hold-bad: exit $$status, expected a failed round" >&2; exit 1; }
+
+# The register read racing rst_smp_n on release 2.3's sources
+.PHONY: check-csr-reset-eco3
+check-csr-reset-eco3: lanes4-eco3-source
+	bash tests/csr_common/run.sh csr_reset $(HOLD_BUILD)/csr_reset $(HOLD_SOURCE)/design.json
 
 # The SRAM input nets of a final database whose driver joins them only
 # above Metal4; fails if there is one

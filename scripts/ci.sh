@@ -6,19 +6,22 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 lanes4=${LANES4_BUILD:-build/orbitar_wrs_4lane}
-release=${RESET_BUILD:-build/orbitar_wrs_4lane_eco2}
+release=${HOLD_BUILD:-build/orbitar_wrs_4lane_eco3}
 source scripts/steps.sh
 
-# Release 2.2's patched copy of the sources: model, bench, coverage, mutants
-# and the register read racing rst_smp_n, which release 2.1's copy fails
+# Release 2.3's patched copy of the sources: model, bench, coverage, mutants,
+# the register read racing rst_smp_n, which release 2.1's copy fails, and
+# the holding registers against rst_reg_n, which release 2.2's copy fails
 function_checks() {
-    step source make RESET_BUILD="$release" lanes4-eco2-source
+    step source make HOLD_BUILD="$release" lanes4-eco3-source
     step model-tests python3 -m pytest -q "$release/src/model"
     step case-files python3 "$release/src/model/gen_cases.py" --check
-    step function signoff run signoff/orbitar_wrs_4lane_eco2.toml -D build="$release" \
+    step function signoff run signoff/orbitar_wrs_4lane_eco3.toml -D build="$release" \
         --only lock,design,bench,coverage,mutants --out build/signoff-ci
-    step csr-reset make RESET_BUILD="$release" check-csr-reset
-    step csr-reset-bad make RESET_BUILD="$release" check-csr-reset-bad
+    step csr-reset make HOLD_BUILD="$release" check-csr-reset-eco3
+    step csr-reset-bad make check-csr-reset-bad
+    step csr-hold make HOLD_BUILD="$release" check-csr-hold
+    step csr-hold-bad make HOLD_BUILD="$release" check-csr-hold-bad
     steps_summary "ci function"
 }
 

@@ -84,9 +84,17 @@ fi
 
 # Register port reset ECO: the race bench on its source, the order of the
 # reset's assertion at the crossing on the sign-off run's parasitics, no SRAM
-# input net whose driver joins it only above Metal4, and the stricter deck
+# input net whose driver joins it only above Metal4, and the stricter deck.
+# The holding ECO (HOLD_CHECKS) runs the race bench on its own source and
+# adds the holding bench, which a copy of release 2.2's sources fails.
 if [[ -n ${RESET_CHECKS:-} ]]; then
-    step csr-reset make "${make_args[@]}" check-csr-reset
+    if [[ -n ${HOLD_CHECKS:-} ]]; then
+        step csr-reset make "${make_args[@]}" check-csr-reset-eco3
+        step csr-hold make "${make_args[@]}" check-csr-hold
+        step csr-hold-bad make "${make_args[@]}" check-csr-hold-bad
+    else
+        step csr-reset make "${make_args[@]}" check-csr-reset
+    fi
     step reset-order make "${make_args[@]}" RESET_ORDER_ODB="$build/final.odb" \
         RESET_ORDER_SPEF_slow="$out/parasitics/slow_1p08V_125C.spef" \
         RESET_ORDER_SPEF_fast="$out/parasitics/fast_1p32V_m40C.spef" check-reset-order
