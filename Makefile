@@ -630,6 +630,15 @@ check-csr-hold-bad: lanes4-eco2-source
 	status=0; bash tests/csr_common/run.sh csr_hold $(HOLD_BUILD)/csr_hold_bad $(RESET_SOURCE)/design.json || status=$$?; \
 	test $$status -eq 1 || { echo "check-csr-hold-bad: exit $$status, expected a failed round" >&2; exit 1; }
 
+# busy_q stuck at 0, a survivor of the sign-off's mutant draw for release
+# 2.3's sources, on a copy of them: the holding bench must fail
+.PHONY: check-csr-hold-mutant
+check-csr-hold-mutant: | $(VENV_READY)
+	$(PYTHON) eco/make_source.py $(foreach patch,$(HOLD_PATCHES) tests/csr_hold/busy_stuck.patch,--patch $(patch)) \
+	    --out $(HOLD_BUILD)/src_busy
+	status=0; bash tests/csr_common/run.sh csr_hold $(HOLD_BUILD)/csr_hold_busy $(HOLD_BUILD)/src_busy/design.json || status=$$?; \
+	test $$status -eq 1 || { echo "check-csr-hold-mutant: exit $$status, expected a failed round" >&2; exit 1; }
+
 # The register read racing rst_smp_n on release 2.3's sources
 .PHONY: check-csr-reset-eco3
 check-csr-reset-eco3: lanes4-eco3-source

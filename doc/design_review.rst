@@ -79,8 +79,9 @@ or flow run that covers it. The runs are those of the top-level testbench
      - After a ``clk_smp`` reset in mid-access, a request still high is served with the
        host's next address and data.
      - medium
-     - Holding registers on the ``reg_clk`` side, loaded only when the handshake is idle.
-     - ``reset_smp``, ``reset_reg``
+     - Holding registers on the ``reg_clk`` side, loaded only at the edge where the request
+       rises, with the handshake idle on both sides (row 29).
+     - ``reset_smp``, ``reset_reg``, ``check-csr-hold``
    * - 9
      - ``STEP`` accepts values that the datapath cannot play, such as 2^20 + 1 (lane 3
        needs window word 10).
@@ -257,3 +258,15 @@ or flow run that covers it. The runs are those of the top-level testbench
        the register file's reset.
      - ``check-csr-reset`` (release 2.1's sources fail it), ``check-reset-order`` in
        release 2.2's sign-off, runs 22 and 23
+   * - 29
+     - An access waiting through a ``clk_smp`` reset can be performed with the bus that the
+       host drives during its own reset. The holding registers loaded whenever the
+       ``reg_clk`` side was idle, and ``rst_reg_n`` cleared the request at once, so they
+       took the bus while the ``clk_smp`` side's copy of the request was still high. A
+       write of ``STEP`` that the host never requested was performed.
+     - medium
+     - Release 2.3, a functional ECO on release 2.2's database: the holding registers load
+       only at the edge where the request rises, from an enable of flops without reset,
+       and only once a third synchronizer shows the ``clk_smp`` side's copy of the request
+       low.
+     - ``check-csr-hold`` (release 2.2's sources fail it), runs 24 and 25

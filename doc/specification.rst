@@ -284,25 +284,33 @@ Register port crossing
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The crossing is a four-phase request and acknowledge, each level through a two-flop
-synchronizer. The ``reg_clk`` side copies the host's access into holding registers only
-when its own request and the synchronized acknowledge are both low, so the address and
-data stay stable until the handshake has returned to idle. The ``clk_smp`` side performs an
-access at an edge where it sees the request high, its acknowledge low and its run flag
-(``run_q``) high, and raises the acknowledge at that edge. It lowers the acknowledge once it
-sees the request low.
+synchronizer. The ``clk_smp`` side performs an access at an edge where it sees the request
+high, its acknowledge low and its run flag (``run_q``) high, and raises the acknowledge at
+that edge. It lowers the acknowledge once it sees the request low.
 
-We keep the acknowledge flop, the read data register and all four synchronizer flops out
-of both resets. The acknowledge follows the synchronized request, so it still settles
-within a few cycles of power-up. The read data register loads at the performing edge and
-holds until the next access. This is what makes the reset outcomes in the interface
+The ``reg_clk`` side copies the host's access into holding registers only at the edge
+where its request rises. That edge needs the request pin high and the handshake idle on
+both sides: the request, the synchronized acknowledge and a synchronized copy of the
+``clk_smp`` side's request (``seen_sync``, a third two-flop synchronizer) all low. The
+address and data then stay as they are until the ``clk_smp`` side can no longer perform
+from them. The load enable comes only from flops without reset: ``pin_q``, the request pin
+gated by the synchronized reset, and ``busy_q``, which takes the request's D input.
+``rst_reg_n`` therefore changes the enable only at a ``reg_clk`` edge, and from the first
+edge of the reset to its end the holding registers keep the access they hold.
+
+We keep the acknowledge flop, the read data register, ``pin_q``, ``busy_q`` and all six
+synchronizer flops out of both resets. The acknowledge follows the synchronized request,
+so it still settles within a few cycles of power-up, and ``pin_q`` and ``busy_q`` settle at
+the first ``reg_clk`` edge of the reset. The read data register loads at the performing
+edge and holds until the next access. This is what makes the reset outcomes in the interface
 document hold.
 
-The ``clk_smp`` reset reaches these flops only through ``run_q``. The ``rst_smp_n`` pin
-clears ``run_q`` directly, and its D input is the synchronized reset, so it rises one edge
-after the reset ends and its release from the pin needs no synchronizer. The register file
-is cleared from the synchronizer's output, which the same pin clears, so the reset's
-assertion reaches the acknowledge's input before it can change the read data, through
-either the register file or the read data register's load enable. An access whose edge
+The ``clk_smp`` reset reaches the ``clk_smp`` side's unreset flops only through ``run_q``.
+The ``rst_smp_n`` pin clears ``run_q`` directly, and its D input is the synchronized reset,
+so it rises one edge after the reset ends and its release from the pin needs no
+synchronizer. The register file is cleared from the synchronizer's output, which the same
+pin clears, so the reset's assertion reaches the acknowledge's input before it can change
+the read data, through either the register file or the read data register's load enable. An access whose edge
 the reset reached first is not acknowledged and is performed when the reset ends. One
 acknowledged at an edge read the register file as it was before the reset. The order is a
 timing relation of the layout: at the slow and fast corners the latest arrival at the
@@ -319,10 +327,22 @@ the rule of the interface document for an access already performed (a ``START`` 
   the access is not performed a second time after the reset.
 * ``rst_smp_n`` before the access is performed: nothing is acknowledged during the reset,
   and the access is performed when the reset ends.
-* ``rst_reg_n``: the request drops, the ``clk_smp`` side lowers its acknowledge, and the
-  ``reg_clk`` side, whose acknowledge synchronizer still shows the true level, takes no new
-  access until that acknowledge has fallen. A reset synchronizer of this side that cleared
-  the acknowledge's copy would let a stale acknowledge complete the next access unserved.
+* ``rst_reg_n``: the request drops, and the holding registers keep the dropped access.
+  The ``clk_smp`` side performs it only if it sees the request high with ``run_q`` high
+  before its copy of the request falls, two ``clk_smp`` edges after the reset. Then it
+  lowers its acknowledge. The ``reg_clk`` side, whose synchronizers still show the true
+  levels, takes no new access until the acknowledge and ``seen_sync`` have fallen. A reset
+  synchronizer of this side that cleared their copies would let a stale acknowledge
+  complete the next access unserved, or let the next access's address and data replace the
+  dropped one's while the ``clk_smp`` side could still perform it.
+* ``seen_sync`` shows the ``clk_smp`` side's copy of the request as it was two ``reg_clk``
+  edges earlier. A new access can load the holding registers no sooner than the third
+  ``reg_clk`` edge after ``rst_reg_n`` is asserted (the reset synchronizer and the pin
+  register), and at the rated clocks the copy of a dropped request has fallen by then. If
+  ``clk_smp`` runs slower than about two edges in that time, or stops, a request that only
+  reached the first synchronizer flop can rise at the ``clk_smp`` side after the holding
+  registers took the next access. The ``clk_smp`` side then performs that next access,
+  whose own request is high, unless its edge meets the load of the holding registers.
 
 Load path and starts
 ~~~~~~~~~~~~~~~~~~~~

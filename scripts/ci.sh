@@ -11,7 +11,8 @@ source scripts/steps.sh
 
 # Release 2.3's patched copy of the sources: model, bench, coverage, mutants,
 # the register read racing rst_smp_n, which release 2.1's copy fails, and
-# the holding registers against rst_reg_n, which release 2.2's copy fails
+# the holding registers against rst_reg_n, which release 2.2's copy and a
+# copy with the mutant that survives the sign-off's draw fail
 function_checks() {
     step source make HOLD_BUILD="$release" lanes4-eco3-source
     step model-tests python3 -m pytest -q "$release/src/model"
@@ -22,6 +23,7 @@ function_checks() {
     step csr-reset-bad make check-csr-reset-bad
     step csr-hold make HOLD_BUILD="$release" check-csr-hold
     step csr-hold-bad make HOLD_BUILD="$release" check-csr-hold-bad
+    step csr-hold-mutant make HOLD_BUILD="$release" check-csr-hold-mutant
     steps_summary "ci function"
 }
 

@@ -86,12 +86,14 @@ fi
 # reset's assertion at the crossing on the sign-off run's parasitics, no SRAM
 # input net whose driver joins it only above Metal4, and the stricter deck.
 # The holding ECO (HOLD_CHECKS) runs the race bench on its own source and
-# adds the holding bench, which a copy of release 2.2's sources fails.
+# adds the holding bench, which a copy of release 2.2's sources and a copy
+# with the sign-off's surviving mutant busy_q stuck at 0 fail.
 if [[ -n ${RESET_CHECKS:-} ]]; then
     if [[ -n ${HOLD_CHECKS:-} ]]; then
         step csr-reset make "${make_args[@]}" check-csr-reset-eco3
         step csr-hold make "${make_args[@]}" check-csr-hold
         step csr-hold-bad make "${make_args[@]}" check-csr-hold-bad
+        step csr-hold-mutant make "${make_args[@]}" check-csr-hold-mutant
     else
         step csr-reset make "${make_args[@]}" check-csr-reset
     fi
