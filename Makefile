@@ -616,7 +616,8 @@ signoff-4lane-eco3: lanes4-eco3
 lanes4-eco3-views: lanes4-eco3
 	$(HOLD_MAKE) views
 lanes4-eco3-handoff: lanes4-eco3
-	$(HOLD_MAKE) HANDOFF_DIR=$(HOLD_HANDOFF) handoff
+	$(HOLD_MAKE) HANDOFF_DIR=$(HOLD_HANDOFF) \
+	    HANDOFF_VIEWS="$(foreach corner,$(VIEW_CORNERS),$(HOLD_BUILD)/views/orbitar_wrs_$(corner).lib)" handoff
 lanes4-eco3-handoff-maps:
 	$(HOLD_MAKE) HANDOFF_DIR=$(HOLD_HANDOFF) handoff-maps
 

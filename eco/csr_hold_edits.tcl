@@ -303,7 +303,7 @@ foreach flop $flops {
     lappend edits "eco_net {[lindex $flop 5]}"
 }
 for {set index 0} {$index < [llength $flops]} {incr index} {
-    lappend edits "eco_net csr_hold_tie_$index"
+    lappend edits "eco_net csr_hold_high_$index"
 }
 foreach net {csr_hold_pin_d csr_hold_pin_n csr_hold_busy} {
     lappend edits "eco_net $net"
@@ -320,8 +320,8 @@ set index 0
 foreach flop $flops {
     lassign $flop name neighbour dx clock d q
     lassign [beside $neighbour $dx] x y
-    lappend edits "eco_connect csr_hold_tie_$index L_HI csr_hold_tie_$index"
-    lappend edits "eco_connect {$name} RESET_B csr_hold_tie_$index"
+    lappend edits "eco_connect csr_hold_tie_$index L_HI csr_hold_high_$index"
+    lappend edits "eco_connect {$name} RESET_B csr_hold_high_$index"
     lappend edits "eco_connect {$name} CLK {$clock}"
     lappend edits "eco_connect {$name} D {$d}"
     lappend edits "eco_connect {$name} SCD {$scan_in}"
@@ -345,6 +345,22 @@ lappend edits "eco_connect {[$idle_gate getName]} A csr_hold_pin_n"
 lappend edits "eco_connect {[$idle_gate getName]} B csr_hold_busy"
 lappend edits "" "# req_q's D: req_pin_q && (req_q || !busy)"
 lappend edits "eco_connect {[$req_or getName]} B csr_hold_busy"
+
+# Verilog gives instances and nets one name space: no new net may take the
+# name of a cell, new or old
+set cells {}
+foreach line $edits {
+    if {[regexp {^eco_cell \{?([^ \}]+)\}? } $line -> name]} {
+        lappend cells $name
+    }
+}
+foreach line $edits {
+    if {[regexp {^eco_net \{?([^ \}]+)\}?$} $line -> name]} {
+        if {$name in $cells || [$block findInst $name] ne "NULL"} {
+            error "csr_hold_edits: the new net $name has the name of a cell"
+        }
+    }
+}
 
 set handle [open $::env(EDITS) w]
 puts $handle [join $edits "\n"]

@@ -45,12 +45,13 @@ from = ["u_csr_sync.req_sync"]
 reason = "the clk_smp side's request copy, back through a two-flop synchronizer so that the holding registers wait for it to fall"
 
 # Goals of the ECO, bounded from its own counts before the sign-off run: the
-# edits add the flop and five buffers and the timing ECO three hold buffers,
-# nothing is removed, resized or moved, and the router rewired 133 nets
-# besides the 9 new ones (release 2.1's final DEF against release 2.3's)
+# edits add four flops, four tie cells and three gates and the timing ECO one
+# hold buffer, nothing is removed, resized or moved, and the router rewired
+# 70 nets besides the 12 new ones (release 2.2's final DEF against release
+# 2.3's)
 [[goal]]
 figure = "cells_added"
-max = 9
+max = 12
 
 [[goal]]
 figure = "cells_removed"
@@ -66,7 +67,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 142
+max = 85
 
 # Hand-off views of release 2.3
 [[rebuilt]]
