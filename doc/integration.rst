@@ -982,3 +982,44 @@ The release of ``rst_smp_n`` needs no new care. The new flop's D input is the
 synchronized reset, which is still low when the pin releases the flop, so its recovery
 arc cannot upset it. It only marks the path that the chip's timing of the reset pin
 already covers.
+
+Release 2.3
+-----------
+
+Release 2.3 mends the register port's crossing again, a functional ECO on release 2.2's
+final database. In releases 1.0 to 2.2 an access that waits through a ``clk_smp`` reset
+can be performed with the address and data that the host drives during its own reset:
+the holding registers loaded whenever the ``reg_clk`` side was idle, and ``rst_reg_n``
+made it idle at once, while the ``clk_smp`` side's copy of the request was still high. A
+host that is reset while the block leaves its own reset could so write a register that
+it never addressed. In release 2.3 the holding registers load only at the edge where the
+request rises, from an enable that ``rst_reg_n`` reaches only through flops, and only
+once a copy of the ``clk_smp`` side's request, sent back through a third synchronizer, has
+fallen (specification, Register port crossing). Nothing else changes at the ports or
+registers, and an access takes as many cycles as before.
+
+The ECO added four flops with a tie cell each, three gates and one hold buffer, and the
+router rewired 70 nets near them. No cell was removed, moved or resized, and the outline,
+pins and taps are release 2.2's. The chip team must replace:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Release 2.3
+   * - GDS
+     - replace
+   * - Liberty models, three corners
+     - replace with ``handoff/release_2.3/``. The setup arc of ``csr_req`` grows by
+       268 ps, 156 ps and 95 ps at the slow, typical and fast corners, since the pin now
+       also feeds a gate in front of the new ``pin_q``. Any other port arc moved by at
+       most 54.6 ps (``csr_addr[4]`` hold, slow)
+   * - Virus IR maps
+     - replace with ``handoff/release_2.3/``
+   * - Netlists, SPEF and SDC
+     - replace with those of ``make lanes4-eco3-views``
+   * - LEF abstract and pin order
+     - keep release 2.0's (``handoff/4lane/``): release 2.3's equal them byte for byte
+
+Clocks, resets, modes, the scan ports, the load stream and the register port's protocol
+are the same as release 1.1's. Scan chain 7 is four flops longer (73).

@@ -79,6 +79,26 @@ orbitar_wrs_4lane_eco2,synth_cells,45447
 orbitar_wrs_4lane_eco2,timed_endpoints,37932
 orbitar_wrs_4lane_eco2,trigger_latency_spread_cycles,0
 orbitar_wrs_4lane_eco2,wire_length_um,3.04359e+06
+orbitar_wrs_4lane_eco3,bench_lanes,4
+orbitar_wrs_4lane_eco3,bench_samples_per_cycle,4
+orbitar_wrs_4lane_eco3,bench_trigger_latency_cycles,14
+orbitar_wrs_4lane_eco3,bench_virus_end_ns,70276.7
+orbitar_wrs_4lane_eco3,bench_virus_start_ns,52649.9
+orbitar_wrs_4lane_eco3,cell_area_um2,982438
+orbitar_wrs_4lane_eco3,core_area_um2,2.76137e+06
+orbitar_wrs_4lane_eco3,die_area_um2,3.21048e+06
+orbitar_wrs_4lane_eco3,excepted_endpoints,6576
+orbitar_wrs_4lane_eco3,exceptions,12
+orbitar_wrs_4lane_eco3,hold_slack_ns,0.054956
+orbitar_wrs_4lane_eco3,max_delays_ns,48.695
+orbitar_wrs_4lane_eco3,period_ns,8.695
+orbitar_wrs_4lane_eco3,power_mw,118.806
+orbitar_wrs_4lane_eco3,samples_per_lane_cycle,1
+orbitar_wrs_4lane_eco3,setup_slack_ns,0.358625
+orbitar_wrs_4lane_eco3,synth_cells,45192
+orbitar_wrs_4lane_eco3,timed_endpoints,37956
+orbitar_wrs_4lane_eco3,trigger_latency_spread_cycles,0
+orbitar_wrs_4lane_eco3,wire_length_um,3.04492e+06
 orbitar_wrs_eco1,bench_lanes,3
 orbitar_wrs_eco1,bench_samples_per_cycle,3
 orbitar_wrs_eco1,bench_trigger_latency_cycles,14
