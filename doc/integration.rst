@@ -983,6 +983,150 @@ synchronized reset, which is still low when the pin releases the flop, so its re
 arc cannot upset it. It only marks the path that the chip's timing of the reset pin
 already covers.
 
+Release 2.2's targets, from the sign-off of its development build (run 22) and run 23's
+clean ``make signoff`` of commit ddaff0a brought forward to 7831101. Where the run column
+names run 16 or 19, the figure comes from release 2.0's placement or synthesis, which both
+ECOs kept (runs 16 and 19 are commits 4ab3af9 and 9120154).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Release 2.2
+     - Run
+     - Status
+   * - Static IR drop per rail, 1.25 times virus power
+     - 2% (1.6% at 1.0 times)
+     - VDD 0.32%, VSS 0.31% (3.07, 2.96 mV at 1.0 times) at 118.8 mW
+     - 22, 23
+     - met
+   * - Drop at any clock-tree cell, same load
+     - 1.5% (1.2%, 14.4 mV at 1.0 times)
+     - 3.07 mV VDD, 2.96 mV VSS
+     - 22, 23
+     - met
+   * - Setup, slow corner with OCV, func and mbist
+     - slack >= 0 (+0.10 ns aimed for the chip's changes)
+     - +0.358 ns
+     - 22, 23
+     - met
+   * - Setup, typical and fast corners
+     - slack >= 0
+     - +2.788, +3.120 ns
+     - 22, 23
+     - met
+   * - Setup, shift
+     - slack >= 0
+     - +22.13 ns
+     - 22, 23
+     - met
+   * - Hold, every mode, slow / typical / fast
+     - slack >= 0 (+0.02 ns aimed)
+     - +0.245 / +0.129 / +0.050 ns
+     - 22, 23
+     - met
+   * - Placed setup, slow corner, before the clock tree
+     - within 5% of the period (-0.43 ns)
+     - -0.097 ns
+     - 16
+     - met
+   * - Clock pin slew, typical
+     - 150 ps
+     - 91.2 ps
+     - 22, 23
+     - met
+   * - Skew within ``clk_smp``, SRAM clock pins included
+     - 0.6 ns
+     - 0.445 ns slow, 0.280 ns fast
+     - 23
+     - met
+   * - SRAM capture flop to its ``A_DOUT`` pin
+     - 50 um
+     - 25.1 um worst
+     - 23
+     - met
+   * - Port budgets, uncertainty, derates, drivers, loads
+     - the specification's
+     - ``sdc``, ``constrained``, ``exceptions`` pass
+     - 22, 23
+     - met
+   * - Throughput
+     - four lanes, one sample per lane per cycle
+     - 4 lanes, 4.0 samples per cycle
+     - 22, 23
+     - met
+   * - Trigger to first sample
+     - at most 18 cycles, the same every time
+     - 14 cycles at every trigger
+     - 22, 23
+     - met
+   * - Register read racing ``rst_smp_n``
+     - the data before the reset, or none until it ends
+     - 14 races, none failed
+     - 22, 23
+     - met
+   * - Reset order at the register port crossing
+     - the acknowledge first, by its setup and the read data's hold
+     - +0.278 ns slow, +0.108 ns fast (release 2.1: -3.807, -1.421 ns)
+     - 23
+     - met
+   * - Cells
+     - ceiling 64,000 (96,000 allowed after synthesis)
+     - 45,447 after synthesis
+     - 22, 23
+     - met
+   * - Starting utilization
+     - 52%
+     - 51.89%, release 2.2's synthesis in release 2.0's core
+     - 23
+     - met
+   * - Regions after scan, tree and repair
+     - about 60%
+     - lanes 44.5 to 50.7%, centre 49.5%, macro bands 31.6 to 39.9% placed
+     - 16, 19
+     - met
+   * - Lane order
+     - lanes 0 and 1 west of the rotator, 2 and 3 east
+     - 899, 1,369 / rotator 1,777 / 2,184, 2,551 um, medians on the routed database
+     - 23
+     - met
+   * - Outline and taps
+     - the locked die and twelve tap centres
+     - 3,583.68 x 895.86 um, taps as locked
+     - 22, 23
+     - met
+   * - DRC, LVS, antennas
+     - clean
+     - 0 markers, clean, 0 nets; 0 markers under the kit's deck with drivers left out
+     - 22, 23
+     - met
+   * - Scan shift, four-state reset, on the routed netlist
+     - no mismatch, no unknown output
+     - 8 chains, 0 mismatches; 325 samples, none unknown
+     - 23
+     - met
+   * - Timing models against the routed block
+     - 2% or 10 ps
+     - worst 1.37 ps
+     - 23
+     - met
+   * - Bench, gate simulation, coverage, mutants, equivalence
+     - pass
+     - pass; lines 99.5%, branches 98.0%, mutants 28 of 30 and 18 of 20
+     - 22, 23
+     - met
+   * - Hand-off set against its build
+     - equal (Liberty within 1% or 0.5 ps)
+     - ``rebuilt`` passes for release 2.0's LEF and pin order and release 2.2's models and maps
+     - 22, 23
+     - met
+   * - The ECO's own goals
+     - at most 9 cells added, none removed, resized or moved, at most 142 nets rerouted
+     - 9 cells added; 138 nets; outline, pins, placement and clock tree as release 2.1's but the new flop (``frozen``)
+     - 22, 23
+     - met
+
 Release 2.3
 -----------
 
