@@ -223,3 +223,21 @@ is the worst hold slack at the stage reached. Area is cells and macros.
      - 0
      - 0
      - 1,707,055
+   * - :doc:`24-release-2.3-hold-eco`
+     - ce6946b to 5c5c356, on release 2.2's development build of run 22
+     - release 2.3: the holding registers load only at the rising request, from an enable of flops without reset, once ``seen_sync`` is low; four flops, four tie cells, three gates and one hold buffer added, final and GDS; holding bench 246 of 246 (release 2.2: 114 failed); SIGNOFF PASS with ``--record``, own steps 23 of 23
+     - +0.359
+     - 0
+     - +0.055 (fast)
+     - 0
+     - 0
+     - 1,707,387
+   * - :doc:`25-release-2.3-run`
+     - 00f6728, clean checkout, brought forward to 7ca631b
+     - releases 2.0 to 2.3 to GDS, DEFs and netlists byte for byte as runs 22 and 24; release 2.3 SIGNOFF PASS with ``--release`` (32 checks), own steps 23 of 23; CI 14 of 14
+     - +0.359
+     - 0
+     - +0.055 (fast)
+     - 0
+     - 0
+     - 1,707,387

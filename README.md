@@ -31,15 +31,18 @@ The routed block of run 18 (release 2.0), drawn from its GDS by `scripts/layout_
 with the sixteen SRAM banks in four groups along the long edges and the logic band between
 them. Releases 2.1 to 2.3 differ from it in the wiring of about 250 nets and in 21 cells.
 
-**Status: release 2.3 signed off on its development build (run 24); the clean `make
-signoff` is run 25.** Run 24 signed release 2.3's development build off with `--record`:
-SIGNOFF PASS with 31 checks, and all 23 of the project's own steps passing. Release 2.2
-(commit 7831101) was last signed off in run 23, and releases 1.0 to 2.1 at 32dc07f (run
-21). `signoff/pending` lists nothing.
+**Status: release 2.3 signed off.** Run 25 (`runs/25-release-2.3-run.rst`) built
+releases 2.0 to 2.3 to GDS in a clean checkout of 00f6728 with an empty build folder, each
+DEF and netlist byte for byte as the development builds of runs 22 and 24, and, brought
+forward to 7ca631b (which changes no flow input), `make signoff THREADS=8` signed release
+2.3 off with `--release`: SIGNOFF PASS with 32 checks, and all 23 of the project's own
+steps passing. Release 2.2 (commit 7831101) was last signed off in run 23, and releases
+1.0 to 2.1 at 32dc07f (run 21). `signoff/pending` lists nothing.
 
 ## Targets and results
 
-The figures are release 2.3's, from the sign-off of its development build (run 24). Where
+The figures are release 2.3's, from the sign-off of its development build (run 24); run
+25's clean `make signoff` gave the same figures (all but the RTL simulation time). Where
 the run column names run 16 or 19, the figure comes from release 2.0's placement or
 synthesis, which the three ECOs kept (runs 16 and 19 are commits 4ab3af9 and 9120154).
 
@@ -195,8 +198,8 @@ that needs them, and `build/` holds every result.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, run by `.ci/run`. Two jobs run side by side, each with its own log in `build/`: on release 2.3's copy of the sources the model tests and case files, `signoff --only lock,design,bench,coverage,mutants`, the race bench (`check-csr-reset-eco3`, with `check-csr-reset-bad` on release 2.1's copy) and the holding bench (`check-csr-hold`, with `check-csr-hold-bad` on release 2.2's copy and `check-csr-hold-mutant`); and the gather proof and its failing run, the antenna ECO's DEF check on its small bad inputs, the four-lane flow through placement with its checks, and `signoff --early` on the placed database (run 25) |
-| `make signoff` | Release 2.3 to GDS (release 2.0's flow, the antenna ECO of release 2.1, the reset ECO of release 2.2 and the holding ECO), its views, the IR maps that its hand-off set is held to, `signoff run --release` in every mode and corner and the project's own checks, with logs in `build/signoff/` (run 25) |
+| `make ci` | The test command, run by `.ci/run`. Two jobs run side by side, each with its own log in `build/`: on release 2.3's copy of the sources the model tests and case files, `signoff --only lock,design,bench,coverage,mutants`, the race bench (`check-csr-reset-eco3`, with `check-csr-reset-bad` on release 2.1's copy) and the holding bench (`check-csr-hold`, with `check-csr-hold-bad` on release 2.2's copy and `check-csr-hold-mutant`); and the gather proof and its failing run, the antenna ECO's DEF check on its small bad inputs, the four-lane flow through placement with its checks, and `signoff --early` on the placed database. 14 steps in 7 minutes at `THREADS=4` from a clean clone of 7ca631b (run 25) |
+| `make signoff` | Release 2.3 to GDS (release 2.0's flow, the antenna ECO of release 2.1, the reset ECO of release 2.2 and the holding ECO), its views, the IR maps that its hand-off set is held to, `signoff run --release` in every mode and corner and the project's own checks, with logs in `build/signoff/`. Its sign-off step took 32 minutes at `THREADS=8` (run 25), after a flow of 109 minutes beside another sign-off run |
 | `make lanes4-eco3`, `make signoff-4lane-eco3` | Release 2.3 in `build/orbitar_wrs_4lane_eco3`: its sources (`make lanes4-eco3-source`), their synthesis, the edits of release 2.2's final database, and the timing ECO, final and GDS stages; and its sign-off |
 | `make lanes4-eco3-views`, `make lanes4-eco3-handoff`, `make lanes4-eco3-handoff-maps` | Release 2.3's views, and its timing models and IR maps in `handoff/release_2.3/` |
 | `make check-csr-hold`, `make check-csr-hold-bad`, `make check-csr-hold-mutant` | The holding registers against `rst_reg_n` while an access waits through the `clk_smp` release, and with a slow `clk_smp` (`tests/csr_hold/`), on release 2.3's sources, on a copy of release 2.2's and on a copy with `busy_q` stuck at 0, the last two of which must fail |
