@@ -1,6 +1,4 @@
-// Register port holding registers against a reg_clk reset while an access
-// waits through the clk_smp domain's release, and against a new access
-// right after a short reg_clk reset with a slow clk_smp
+// Register port holding registers against rst_reg_n
 `timescale 1ns / 1ps
 
 module csr_hold_tb;

@@ -77,7 +77,8 @@ synthesis, which the three ECOs kept (runs 16 and 19 are commits 4ab3af9 and 912
 | The ECO's own goals | at most 12 cells added, none removed, resized or moved, at most 85 nets rerouted | 12 cells added; 79 nets; outline, pins, placement and clock tree as release 2.2's but the four new flops (`frozen`) | 24 | met |
 
 Release 2.2 (commit 7831101, run 23) had the same figures, to within 1 ps, but for fast
-hold (+0.050 ns), its 9 ECO cells and the holding registers. Its table stands in the
+hold (+0.050 ns), the reset order (+0.278, +0.108 ns), the count after synthesis
+(45,447), its 9 ECO cells, mutants 28 of 30 and the holding registers. Its table stands in the
 Orbitar-WRS integration notes, Release 2.2.
 
 ## Earlier releases
@@ -237,4 +238,4 @@ that needs them, and `build/` holds every result.
 | `antenna/` | Release 2.1: the list of SRAM input nets by their join layer, the reroute session, the wire copy into the released database, the DEF check and a GDS trace of a gate's net |
 | `formal/` | Property check of the four-lane gather against the `STEP` bound, with the patch that widens the bound for the failing run |
 | `signoff/` | Sign-off configurations of the six releases, their common settings, the locked limits and the pending list |
-| `handoff/` | Hand-off set of release 1.0, with that of release 1.1 in `handoff/release_1.1/`, that of release 2.0 in `handoff/4lane/`, and the models and maps of releases 2.1 and 2.2 in `handoff/release_2.1/` and `handoff/release_2.2/` |
+| `handoff/` | Hand-off set of release 1.0, with that of release 1.1 in `handoff/release_1.1/`, that of release 2.0 in `handoff/4lane/`, and the models and maps of releases 2.1, 2.2 and 2.3 in `handoff/release_2.1/`, `handoff/release_2.2/` and `handoff/release_2.3/` |
