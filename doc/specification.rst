@@ -341,8 +341,9 @@ the rule of the interface document for an access already performed (a ``START`` 
   register), and at the rated clocks the copy of a dropped request has fallen by then. If
   ``clk_smp`` runs slower than about two edges in that time, or stops, a request that only
   reached the first synchronizer flop can rise at the ``clk_smp`` side after the holding
-  registers took the next access. The ``clk_smp`` side then performs that next access,
-  whose own request is high, unless its edge meets the load of the holding registers.
+  registers took the next access. The ``clk_smp`` side then performs that next access
+  early, and can perform it a second time after its handshake has ended, or with a mix of
+  the two accesses' address and data if its edge meets the load of the holding registers.
 
 Load path and starts
 ~~~~~~~~~~~~~~~~~~~~

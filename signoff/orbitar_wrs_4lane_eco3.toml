@@ -1,5 +1,5 @@
 # Sign-off configuration of release 2.3: the register port's holding
-# registers mended as a functional ECO on the final database of release 2.3
+# registers mended as a functional ECO on the final database of release 2.2
 
 include = ["signoff/orbitar_wrs_4lane.limits.toml", "signoff/orbitar_wrs.common.toml"]
 design = "$build/src/design.json"
